@@ -1,0 +1,9 @@
+create_clock -name clk -period 888.888 [get_ports clk]
+
+# functional mode, test logic off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports mbist_mode]
+
+set scan_delay 470
+source [file join [file dirname [info script]] common.sdc]

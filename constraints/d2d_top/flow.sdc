@@ -1,0 +1,14 @@
+create_clock -name clk -period 888.888 [get_ports clk]
+
+set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ u_clocks*" *]
+
+# The register block's clock gate passes every second clk pulse, as clk_axi_en
+# is high in every second cycle, so clk_axi is timed as clk divided by two.
+create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 [get_pins -of_objects $axi_gate -filter "direction == output"]
+
+# The test pins stay free here, so the flow times shift and memory-test paths
+# beside the functional ones and repairs hold on the scan chains.
+
+set scan_delay 200
+set axi_delay 960
+source [file join [file dirname [info script]] common.sdc]

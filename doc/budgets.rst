@@ -1,0 +1,160 @@
+Port budgets
+============
+
+Both levels are constrained in picoseconds and femtofarads. Every budget is
+the time that lies outside the level, counted from the mean clock arrival at
+the level's own registers, and every minimum delay is 0. The top's budgets
+on ``phy*``, ``txl*``, ``fab*``, ``rdret*`` and ``s_axi_*`` are those of the
+specification. The partition's budgets follow from them and from the top's
+wiring in the floorplan of doc/plan.rst.
+
+Top-level delays
+----------------
+
+The top's share of a partition port path is estimated at the slow corner
+(SS, RVT) with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - delay (ps)
+   * - port buffer (BUFx4) into 4 fF
+     - 40
+   * - register clock to output (DFFHQNx1) into 4 fF
+     - 96
+   * - register setup
+     - 30
+   * - 12 um channel crossing on M4 or M5
+     - 5
+   * - up to 181 um along the north channel to a pair's middle, one repeater
+     - 110
+   * - switch select tree to 1,024 multiplexers, and the multiplexer
+     - 230
+   * - clock alignment between the two levels
+     - 30
+
+The alignment allowance covers the difference between the partition's mean
+clock arrival and the top's. Sign-off holds registers on port paths within 30
+ps of the mean at each level, so the two means can differ by that much once
+the top's tree is balanced to the partition's insertion delay.
+
+Partition budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reaches, at the top
+     - top's budget
+     - top's own delay
+     - input
+     - output
+   * - ``phy_*``
+     - die edge, abutted
+     - 311
+     - 10 (pin and wire) + 30
+     - 351
+     - 351
+   * - ``txl_*``
+     - top port across the north channel
+     - 400
+     - 40 + 5 + 30
+     - 475
+     - 475
+   * - ``rdret_*``
+     - neighbour's register, or a top port, across a 10 um channel
+     - 445
+     - 40 + 5 + 30
+     - 520
+     - 520
+   * - ``dlv_grant``
+     - switch owner register
+     -
+     - 96 + 110 + 30
+     - 240
+     -
+   * - ``dlv_*`` outputs
+     - switch output register through the select tree
+     -
+     - 110 + 230 + 30 + 30
+     -
+     - 400
+   * - ``rst_n``, ``cfg_*``, ``mbist_cmd_*``
+     - pair register of the row pipeline or reset pipeline
+     -
+     - 96 + 110 + 30
+     - 240
+     -
+   * - ``evt_*``, ``status_*``, ``mbist_fail``
+     - pair register of the row pipeline
+     -
+     - 110 + 30 + 30
+     -
+     - 170
+   * - ``test_mode``, ``scan_en``, ``mbist_mode``
+     - top port, distributed along the row
+     - 200
+     - 40 + 200 + 30
+     - 470
+     -
+   * - ``scan_in``, ``scan_out`` at speed
+     - top port, distributed along the row
+     - 200
+     - 40 + 200 + 30
+     - 470
+     - 470
+   * - ``scan_in``, ``scan_out`` in shift
+     - top port, distributed along the row
+     - 4000
+     - 40 + 200 + 30
+     - 4270
+     - 4270
+
+The ``dlv_valid`` and ``dlv_stack`` outputs set the switch's select, which
+fans out to 1,024 multiplexers. The other delivery outputs share the budget
+of that path. The register-fed budgets of 236 ps are rounded up to 240 ps.
+
+The read-return budgets are consistent between neighbours. A partition must
+drive ``rdret_out`` by 888.888 - 27 - 520 = 342 ps after its clock, the bit
+reaches the next partition 5 ps later, and that partition allows it until 520
+ps. The 173 ps between the two are left for skew between the partitions.
+
+Other top ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget (ps)
+     - reason
+   * - ``clk_axi_en``, ``rst_n``
+     - ``clk``
+     - 400
+     - driven by registers of the die's clock controller, like the
+       transmit-layer ports on the same edge
+   * - ``axi_rst_n``
+     - ``clk_axi``
+     - 960 (480 in capture)
+     - comes with the AXI master's signals
+   * - ``test_mode``, ``scan_en``, ``mbist_mode``
+     - ``clk``
+     - 200
+     - static within a pattern or a march, so the budget only needs to let
+       the flow time them and repair hold
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 4000 in shift, 200 otherwise
+     - tester pins at 40% of the 10 ns shift cycle
+
+In capture ``clk_axi`` runs at the ``clk`` rate, and the ``s_axi_*`` ports
+keep the 54% of the cycle that 960 ps is of 1777.776 ps, which gives 480 ps.
+
+Drivers and loads
+-----------------
+
+Every input, the clock included, is driven by a BUFx4 kit cell, and every
+output drives 4 fF, which is a partition pin and about 12 um of wire.

@@ -1,0 +1,2 @@
+set halo 1.08
+tapcell -distance 20 -halo_width_x $halo -halo_width_y $halo
