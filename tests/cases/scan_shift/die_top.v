@@ -1,0 +1,20 @@
+module die_top(clk, rst_n, scan_en, test_mode, d, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input scan_en;
+  input test_mode;
+  input d;
+  input [64:0] scan_in;
+  output [64:0] scan_out;
+  wire top_first_q;
+  die_link u_link0 (.clk(clk), .scan_en(scan_en), .test_mode(test_mode), .d(d), .scan_in(scan_in[7:0]), .scan_out(scan_out[7:0]));
+  die_link u_link1 (.clk(clk), .scan_en(scan_en), .test_mode(test_mode), .d(d), .scan_in(scan_in[15:8]), .scan_out(scan_out[15:8]));
+  die_link u_link2 (.clk(clk), .scan_en(scan_en), .test_mode(test_mode), .d(d), .scan_in(scan_in[23:16]), .scan_out(scan_out[23:16]));
+  die_link u_link3 (.clk(clk), .scan_en(scan_en), .test_mode(test_mode), .d(d), .scan_in(scan_in[31:24]), .scan_out(scan_out[31:24]));
+  die_link u_link4 (.clk(clk), .scan_en(scan_en), .test_mode(test_mode), .d(d), .scan_in(scan_in[39:32]), .scan_out(scan_out[39:32]));
+  die_link u_link5 (.clk(clk), .scan_en(scan_en), .test_mode(test_mode), .d(d), .scan_in(scan_in[47:40]), .scan_out(scan_out[47:40]));
+  die_link u_link6 (.clk(clk), .scan_en(scan_en), .test_mode(test_mode), .d(d), .scan_in(scan_in[55:48]), .scan_out(scan_out[55:48]));
+  die_link u_link7 (.clk(clk), .scan_en(scan_en), .test_mode(test_mode), .d(d), .scan_in(scan_in[63:56]), .scan_out(scan_out[63:56]));
+  SDFHx1_ASAP7_75t_R top_first (.CLK(clk), .D(d), .SE(scan_en), .SI(scan_in[64]), .QN(top_first_q));
+  SDFHx1_ASAP7_75t_R top_second (.CLK(clk), .D(d), .SE(scan_en), .SI(top_first_q), .QN(scan_out[64]));
+endmodule

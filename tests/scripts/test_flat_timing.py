@@ -1,0 +1,42 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases" / "flat_timing"
+SCRIPT = ROOT / "scripts" / "flat_timing.py"
+
+
+def run(tmp_path, sdc_dir, *extra):
+    command = [sys.executable, str(SCRIPT), "--top", "top", "--instances", "u_link0", "u_link1",
+               "--top-netlist", str(CASES / "top.v"), "--partition-netlist", str(CASES / "part.v"),
+               "--sdc-dir", str(CASES / sdc_dir), "--modes", "func", "--work", str(tmp_path)]
+    return subprocess.run(command + list(extra), capture_output=True, text=True, check=False)
+
+
+def test_clean_constraints_pass(tmp_path):
+    result = run(tmp_path, "good")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "note: no parasitics" in result.stdout
+    for name in ("setup_wns", "setup_tns", "hold_wns", "hold_tns"):
+        for corner in ("slow", "fast"):
+            assert f"FIGURE flat_{name}_ps_func_{corner} " in result.stdout
+
+
+def test_hold_violation_fails(tmp_path):
+    result = run(tmp_path, "hold", "--corners", "slow")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL flat_timing: func slow: hold slack -16.0 ps" in result.stdout
+
+
+def test_unread_parasitics_fail(tmp_path):
+    result = run(tmp_path, "good", "--corners", "slow", "--top-spef", str(CASES / "absent.spef"),
+                 "--partition-spef", str(CASES / "absent.spef"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "cannot read" in result.stdout and "absent.spef" in result.stdout
+
+
+def test_missing_mode_constraints_fail(tmp_path):
+    result = run(tmp_path, "good", "--corners", "slow", "--modes", "shift")
+    assert result.returncode == 1
+    assert "FAIL flat_timing: shift slow: cannot read" in result.stdout
