@@ -371,7 +371,9 @@ The AXI4-Lite slave accepts one write (address and data together) and one
 read at a time. Responses are OKAY. Unmapped addresses read 0 and ignore
 writes. Byte strobes apply to read-write fields. When a write and a read of
 one register are accepted in the same ``clk_axi`` cycle, the read returns the
-value from before the write.
+value from before the write. A read returns the fields as they stand in the
+``clk_axi`` cycle after its address was accepted. Byte strobes do not apply to
+the write-only command fields.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +450,7 @@ The counters are 32 bits, count on ``clk`` and wrap. An event shows in its
 counter at most 8 cycles after it happens at the link. Each event is a
 one-cycle pulse, and back-to-back events all count. A clear and an event in
 the same ``clk`` cycle leave the counter at 0: the event is lost. Register
-fields are read as they stand in the ``clk_axi`` cycle of the read.
+fields are read as described above.
 
 Test
 ----
@@ -502,7 +504,10 @@ FAIL is set if any read mismatches. FAIL_MACRO and FAIL_ADDR give the first
 mismatch in march order, and among macros failing on the same operation the
 lowest ``4n + k``. Macro k of link n holds bits ``128k+127`` to ``128k`` of
 the retry word. START clears DONE, FAIL and the failure fields, and sets
-BUSY. A reset of ``clk`` clears the status.
+BUSY. A reset of ``clk`` clears the status. If ``mbist_mode`` falls during a
+march, the march stops, BUSY clears and DONE stays 0. MBIST_CYCLES counts
+from the ``clk`` cycle in which START takes effect to the cycle in which DONE
+is set.
 
 The simulation model of ``fakeram_256x128`` takes a stuck bit from plusargs:
 ``+mbist_fault_link=N +mbist_fault_macro=K +mbist_fault_addr=A
@@ -537,7 +542,7 @@ cycles). Either may be asserted alone, from any state, at any time.
        counters, MBIST state and status
      - configuration registers, SCRATCH
      - ``txl_ready``, ``phy_tx_valid``, ``fab_valid`` low and ``phy_rx``
-       ignored from cycle f + 4 through cycle r + 4
+       ignored from cycle f + 5 through cycle r + 4
    * - ``axi_rst_n`` alone
      - AXI slave, configuration registers and SCRATCH to their reset values
      - links, counters, MBIST
@@ -551,9 +556,10 @@ cycles). Either may be asserted alone, from any state, at any time.
 
 For ``rst_n``, cycle f is the first in which it is low and cycle r the
 first in which it is high again. It reaches the links and the switch through
-a pipeline of four registers, so their logic is in reset from cycle f + 4
-through cycle r + 3. A beat taken on ``txl`` before cycle f + 4 is lost with
-the link state.
+a pipeline of four registers, so their logic sees the reset from cycle f + 4
+through cycle r + 3, and their registered outputs are at their reset values
+from cycle f + 5 through cycle r + 4. A beat taken on ``txl`` before cycle
+f + 5 is lost with the link state.
 
 A configuration register returning to its reset value by ``axi_rst_n`` takes
 effect in the links as if written. An AXI access in the first ``clk_axi``

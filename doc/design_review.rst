@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements, in passes over
+ordinary operation, limits, errors and mode changes, and the budgets. A second
+reading added cases S1 to S5. Each row gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. Bench
+runs are named by their plusargs (``test=errors`` and so on), and a run record
+by its file under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kit's simulation model of ``fakeram_256x128`` ORs every write into
+       the old word and starts unknown, so a replay from a reused slot returns
+       the OR of flits N and N+64, and March C- fails at address 0 of every
+       good macro.
+     - high
+     - The project's own model with plain writes and the kit's pins, used in
+       RTL and netlist simulation, with a stuck-bit hook. The kit's LEF and
+       Liberty stay for implementation.
+     - ``test=errors`` (replay from a reused slot), ``test=mbist`` on all 32
+       macros, ``test=mbist_fault``
+   * - R2
+     - A divider inside the design gives ``clk_axi`` no phase at the boundary,
+       so an AXI master on the other edge misses setup with timing clean, and
+       a reset could move the phase.
+     - high
+     - ``clk_axi`` is ``clk`` through a clock gate enabled by the input
+       ``clk_axi_en``. No reset touches the phase, and the AXI ports are
+       constrained against ``clk_axi``.
+     - ``test=resets`` (AXI access in the first cycle after each reset),
+       timing in func and mbist
+   * - R3
+     - Event counters on ``clk_axi`` miss every one-cycle ``clk`` pulse that
+       falls between two ``clk_axi`` edges.
+     - medium
+     - The counters count on ``clk``, and the register block reads them as
+       synchronous levels.
+     - ``test=axi`` (back-to-back CRC errors on one link)
+   * - R4
+     - A 255-cycle round trip counted at the PHY ports gives 567 GB/s, because
+       the design's own stages sit inside the loop.
+     - medium
+     - The round trip is counted at the retry buffer. The specification
+       derives the far end's allowance at the ports (245 cycles).
+     - ``test=workload`` at that allowance, ``rx_gbytes_per_s`` and
+       ``tx_gbytes_per_s`` at least 576
+   * - R5
+     - Two facing macro pairs, 94.9 um before halos, do not fit the east half
+       of a 176 um partition.
+     - medium
+     - The RX column is about 70 um wide, and the TX logic and the macros
+       take the rest.
+     - placed partition, ``scripts/check_floorplan.py``
+   * - R6
+     - After ``rst_n`` alone, or after memory-test mode, the two ends disagree
+       on sequence state, every flit is taken as a duplicate and both replay
+       timers fire forever. A two-beat slip passes every CRC.
+     - high
+     - Link state clears at both ends while ``phy_link_up`` is low. A ``clk``
+       reset is a link reset, and memory test runs only with the links down.
+       The CRC seeds differ between the halves.
+     - ``test=resets``, ``test=mbist`` (traffic after the march),
+       ``test=errors`` (two-beat slip), the message model
+   * - R7
+     - A NAK during a flit in progress makes replay reads collide with that
+       flit's last writes on the single port.
+     - high
+     - The first replay read waits for the last write of the flit in
+       progress.
+     - ``test=errors`` (a NAK in each beat of a flit), the pipeline model
+   * - R8
+     - A 44 um north strip breaks the 12 um channel limit, and a pair's 1,024
+       crossing bits need about 30 um of channel.
+     - high
+     - A 12 um north channel, both ports of a pair interleaved bit by bit at
+       the pair's middle, and a 20 um band along each partition's north edge
+       kept free of its M6.
+     - top global route, channel-width measurement, partition route with the
+       band free
+   * - R9
+     - Claimed: clock insertion delay leaves ``rdret_out`` short at SS. Port
+       budgets count from the mean clock arrival, so this is not a fault.
+     - none
+     - No change. Registers on port paths must lie within 5% of the period of
+       the mean arrival.
+     - sign-off clocks and slack at both levels, flat timing
+   * - R10
+     - 176 by 126 um reaches 46% only at 0.157 um2 a cell, and the scan flops
+       alone take 2,952 um2.
+     - medium
+     - First outline 176 by 133 um, corrected from the first synthesis.
+     - utilization of the placed partition
+   * - R11
+     - The macros' 50 ps input hold at FF leaves 552 inputs a partition short,
+       about 1,100 to 1,650 hold buffers.
+     - medium
+     - The macros are clocked about 35 ps ahead of their input registers.
+     - hold at FF at sign-off, hold-buffer count in the clock-tree record
+   * - R12
+     - All 72 chains shift together, and top chains of 750 flops are 26%
+       shorter than partition chains.
+     - medium
+     - The 10% balance holds across every chain of the die, and the top uses
+       as many chains as keeps within it.
+     - scan-chain measurement and shift simulation
+   * - S1
+     - A replayed flit sent exactly as stored carries a stale ACK. After a
+       long replay and a wrap of the sequence space it lies inside the
+       window and retires flits that were never received.
+     - high
+     - The retry buffer stores flits without ACK and CRC. The PHY transmit
+       register inserts the current ACK into every flit sent and computes
+       both CRCs there, so the NAK loop keeps its length.
+     - ``test=errors`` (stale ACK case), the message model, the reference
+       model's tests
+   * - S2
+     - With data in one direction only, one corrupted ACK control flit puts
+       the receiver in WAIT, every later ACK is dropped and the link hangs.
+     - high
+     - ACKs are taken from every flit whose half 0 passes, in every state,
+       and a receiver that drops a duplicate sends an ACK at once.
+     - ``test=oneway``, the message model
+   * - S3
+     - A link drop or reset in mid-flit shifts the transmit layer's stream by
+       whole beats, and a stack can join two first halves.
+     - high
+     - ``txl<n>_first`` marks beat 0, and after link-up beats are discarded
+       until it is seen. ``fab<n>_half`` carries the half index.
+     - ``test=linkdrop``, ``test=resets``
+   * - S4
+     - Seeding half 0 with its own sequence number cancels that number out of
+       the CRC, so a one-bit error in it can pass.
+     - high
+     - Half 0 is seeded with a constant and half 1 with the sequence number.
+     - the reference model's tests, ``test=errors``
+   * - S5
+     - Two links exchanging stacks at every flit see each grant one cycle
+       late, lose two cycles an exchange and overflow the four-beat FIFO.
+     - medium
+     - Each link requests the stack of its next half a cycle ahead, taken
+       from a decoded header still in the receive pipeline, and a port
+       changes hands at a half boundary with no idle cycle.
+     - ``test=exchange``, the pipeline model

@@ -1,0 +1,221 @@
+Hershey-D2D plan
+================
+
+Hershey-D2D is the receive and retry subsystem of an eight-link UCIe
+die-to-die adapter on a chiplet I/O die, in ASAP7 at 1.125 GHz. Each of eight
+independent x16 links at 32 GT/s (64 GB/s per direction) ends in a link
+partition that takes 64-byte beats from its PHY, checks the CRC of each
+128-byte half-flit, releases passing halves in order, and runs go-back-N retry
+for its transmit direction from a 64-flit retry buffer in four SRAM macros.
+The top pairs neighbouring links in a delivery switch with two 512-bit fabric
+ports per pair, and holds the AXI4-Lite register block and the MBIST
+sequencer. The behaviour at the ports and registers is specified in the
+interface specification (doc/interface.rst), which this plan does not repeat.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - macros
+   * - partition
+     - ``d2d_link``
+     - ``u_link0`` to ``u_link7``
+     - 28,500
+     - 4 x ``fakeram_256x128``
+   * - top
+     - ``d2d_top``
+     - 1
+     - 16,500 of its own
+     - none
+
+The whole design is about 245,000 cells and 32 macros. The sizing parameter
+is ``RETRY_DEPTH`` (32 to 64 flits, 64 as built). It sets the pointer widths
+and the used depth of the macros, and moves the cell count very little.
+
+Throughput and retry depth
+--------------------------
+
+A link moves one 64-byte beat per cycle in each direction, a flit every four
+cycles. At 1.125 GHz that is 72 GB/s per link and 576 GB/s over eight links,
+above the PHY's 64 GB/s, so the adapter never limits the link.
+
+Full rate needs the retry buffer to cover the ACK round trip. With 64 flits of
+four beats, the buffer holds 256 cycles of traffic, which is also the depth of
+one ``fakeram_256x128`` word column. The round trip is counted at the retry
+buffer, from the write of a flit's first beat to the retirement of its entry.
+The design's own share of that loop is 11 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - beat 0 taken on ``txl`` to beat 0 on ``phy_tx``
+     - 3
+   * - beats 1 to 3 on ``phy_tx``
+     - 3
+   * - last beat of the acking half 0 on ``phy_rx`` to the first beat of a
+       new flit taken on ``txl``
+     - 5
+
+This leaves 256 - 11 = 245 cycles for the far end, from the last beat of a
+flit on ``phy_tx`` to the last beat of the first half 0 that acknowledges it
+on ``phy_rx``. The bench's workload runs at that limit.
+
+Pipeline and latency
+--------------------
+
+The receive path is a beat register, a CRC stage that folds the registered
+CRC of the first beat of a half into the XOR network of the second and
+compares the result with the CRC field, a check stage that decides release,
+drop or NAK and writes the half whole into a four-beat delivery FIFO, the
+delivery output register, and the switch's output register in the top. A half
+0 is therefore on its fabric port 5 cycles after its last beat was on
+``phy_rx``, against the limit of 8.
+
+The CRC of a 512-bit beat is a 16 by 512 XOR matrix (about eight levels of
+two-input XOR at 40 to 55 per output), and the second beat's network adds
+the 16-bit state of the first. One stage per beat fits the 888.888 ps period
+at SS with margin. A second stage would still meet the latency limit.
+
+The transmit path is the ingress register, which also fills SEQ and KIND, the
+egress select register (new, replayed or control beat, with the current ACK
+and the NAK bit inserted), and the PHY transmit register, which inserts the
+CRC computed from the registered state of the half's first beat. The retry
+buffer is written from the ingress register in parallel with the egress
+select register. Every flit sent, new or replayed, thus carries a fresh ACK
+and CRC, and the retry buffer stores the flit without them.
+
+A NAK reaches the retry controller 3 cycles after its last beat on
+``phy_rx``. The controller loads the first replay address into the macro input
+registers, the macro reads, the read register captures ``rd_out``, and the
+beat passes the egress select and PHY transmit registers: 8 cycles against
+the limit of 10. The first replay read of a NAK that arrives during a flit in
+progress waits until that flit's last beat has been written, so the single
+port never reads and writes in one cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - ``clk``
+     - input port
+     - 888.888 ps
+     - func, mbist, capture
+   * - ``clk``
+     - same port, from the tester
+     - 10 ns
+     - shift
+   * - ``clk_axi``
+     - ``clk`` through a clock gate enabled by ``clk_axi_en``
+     - 1777.776 ps
+     - func, mbist
+
+``clk_axi_en`` comes from the die's clock controller, high in every second
+``clk`` cycle, so the phase of ``clk_axi`` is fixed at the boundary and no
+reset can move it. In test modes the gate's test enable holds it open. The
+two clocks are synchronous and every path between them is timed. A pulse from
+``clk`` is never sampled on ``clk_axi``: the event counters count on ``clk``
+and are read as levels.
+
+Both resets are synchronous and active low, because ASAP7 has no scan flop
+with an asynchronous reset. ``rst_n`` reaches the links and the switch
+through four registers in the top, which is why it must be held for 16
+cycles. ``axi_rst_n`` is used as it arrives by the AXI slave and the
+register file.
+
+Floorplan
+---------
+
+The partition is 176 um wide and 133 um high in its first outline (23,408
+um2). Its four macros take 4 x 16.72 x 84 = 5,618 um2, and the planned 5,100
+um2 of cells fill the core with them to 46%. The height follows from the
+first synthesis while the width stays, because the die's width is a row of
+eight partitions.
+
+The receive datapath fills a west column about 70 um wide and flows north
+from the PHY receive pins on the south edge to the delivery pins on the north
+edge. The transmit datapath fills the rest and flows south from the
+transmit-layer pins on the north edge to the PHY transmit pins. The macros
+stand upright in the south-east as two facing pairs (MY and R0), with a 14 um
+channel between the macros of each pair for their write and read registers.
+The two pairs are 2 x (2 x 16.72 + 14) = 94.9 um wide and fit the 106 um east
+of the receive column. They stand on a band of about 18 um along the south
+edge that holds the egress registers, so the replay read runs a few tens of
+um to the PHY pins. The 84 um macros, the 18 um band and a 20 um band along
+the north edge leave 11 um of the height for the transmit logic above them.
+
+The read-return bus crosses on M6 over the macro rows, which block only M1 to
+M4, at right angles to the datapath buses, with its register column at the
+boundary of the two datapaths. The 20 um band along the north edge carries
+none of the partition's M6 wires or straps, so the top's switch buses can use
+it.
+
+The die holds the eight partitions in a row, all in R0, because a mirrored
+copy would put its read-return input on the east. Channels are 10 um between
+partitions and at the die's west and east edges, and 12 um along the north
+side of the row, where the top's logic lies:
+
+* width: 8 x 176 + 9 x 10 = 1,498 um
+* height: 133 + 12 = 145 um
+
+Each pair's two fabric ports are interleaved bit by bit on the north edge
+above the middle of the pair, so each link's delivery bus runs at most half
+the pair's width toward the middle. The north channel offers 12 / 0.048 = 250
+M4 tracks, and the channel and the partitions' free bands (32 um) another 500
+M6 tracks, for the about 520 wires of a pair that cross any vertical line.
+The register block, the MBIST sequencer and the clock entry sit in the north
+channel between links 3 and 4. Configuration, event and MBIST buses run
+through one register stage near the middle and one near each pair, so no
+wire runs more than about 400 um in a cycle.
+
+Power
+-----
+
+The partitions route on M1 to M6, with M1 rails and M5 and M6 straps and
+their supply pins on M6 outside the free band. The top routes on M1 to M7 and
+puts its mesh on M8 and M9, fed from power bumps on a 50 um pitch, reaching
+the partitions' M6 pins through M7. The static drop limit of 2.5% is shared
+as 0.8% in the partition and 1.7% at the top, because the drops of the two
+levels add. Each macro is taken at 4 mW, an estimate, since the macros have
+only a typical view.
+
+Clock tree
+----------
+
+The clock enters at the north centre of the die. The top's tree reaches each
+partition's clock pin at an arrival that allows for the partition's own
+insertion delay, so registers on both sides of the read-return and switch
+paths see little skew. In the partition the macros are clocked about 35 ps
+ahead of their input registers. That meets their 50 ps input hold at FF
+without delay cells and gives the read path the same time.
+
+Test
+----
+
+Scan is muxed-D on ASAP7's scan flops, which have only an inverted output, so
+chains invert between flops. Each partition has eight chains and the top as
+many as keep all 72 chains of the die within 10% of each other, each at most
+1,200 flops, because all chains shift together. Every macro input is driven
+straight from a scan flop and every macro output goes straight into one, so
+the logic around each macro is in scan with no test multiplexer on the
+functional path.
+
+The MBIST multiplexer sits in front of the macro input registers, and the
+compare reads the read register, so memory test adds no stage to the NAK loop
+or to any functional SRAM path. One March C- over 256 addresses is 10 x 256 =
+2,560 operations, and two backgrounds make 5,120. All 32 macros run in
+parallel, so a march takes about 5,200 cycles with the pipelines, against the
+limit of 20,000.
