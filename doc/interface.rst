@@ -326,8 +326,9 @@ transmit layer offers a flit as four beats in order, the first with
 active, beats offered at a flit boundary without ``first`` are taken and
 discarded until a beat with ``first`` arrives, so a flit cut by a link drop
 or reset is thrown away whole. ``first`` on a beat other than the expected
-beat 0 is ignored. ``ready`` is low while the link is not active and while
-the window is full, a replay runs or a control flit is due.
+beat 0 is ignored. ``ready`` is low while the link is not active, while the
+window is full, while a NAK or a replay is due or runs, and while a control
+flit is being sent. A pending ACK alone never lowers it.
 
 Fabric ports
 ~~~~~~~~~~~~
@@ -372,7 +373,8 @@ read at a time. Responses are OKAY. Unmapped addresses read 0 and ignore
 writes. Byte strobes apply to read-write fields. When a write and a read of
 one register are accepted in the same ``clk_axi`` cycle, the read returns the
 value from before the write. A read returns the fields as they stand in the
-``clk_axi`` cycle after its address was accepted. Byte strobes do not apply to
+``clk_axi`` cycle after its address was accepted, and ``rvalid`` rises three
+``clk_axi`` cycles after that acceptance. Byte strobes do not apply to
 the write-only command fields.
 
 .. list-table::

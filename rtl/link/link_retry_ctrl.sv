@@ -178,8 +178,7 @@ module link_retry_ctrl #(
                       && !replay_busy_next
                       && !ctrl_busy_next
                       && !fetch
-                      && !tag_valid[0]
-                      && !(ack_due && !flit_sent);
+                      && !tag_valid[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_active) begin

@@ -63,6 +63,16 @@ module top_regs #(
   localparam logic [2:0] LINK_STATUS    = 3'd5;
   localparam logic [2:0] COUNTER_CLEAR  = 3'd6;
 
+  // read sources after the first selection
+  localparam int SOURCES        = 7;
+  localparam int SOURCE_GLOBAL  = 0;
+  localparam int SOURCE_CFG     = 1;
+  localparam int SOURCE_TIMEOUT = 2;
+  localparam int SOURCE_CRC     = 3;
+  localparam int SOURCE_NAKS    = 4;
+  localparam int SOURCE_REPLAYS = 5;
+  localparam int SOURCE_STATUS  = 6;
+
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
@@ -110,11 +120,15 @@ module top_regs #(
     end
   end
 
+  // The holding registers load whenever their ready is high, not on the
+  // handshake, to keep the valid inputs off the enable fanout. A value loaded
+  // without valid is never used, because it is replaced before the channel is
+  // marked full.
   always_ff @(posedge clk_axi) begin
-    if (aw_fire) begin
+    if (s_axi_awready) begin
       write_addr <= s_axi_awaddr[11:2];
     end
-    if (w_fire) begin
+    if (s_axi_wready) begin
       write_data <= s_axi_wdata;
       write_strb <= s_axi_wstrb;
     end
@@ -190,67 +204,114 @@ module top_regs #(
 
   // read channels
   logic       ar_full;
+  logic       sample_full;
   logic [9:0] read_addr;
   logic       ar_fire;
   logic       r_fire;
-  logic       ar_full_next;
   logic       rvalid_next;
 
   always_comb begin
-    ar_fire      = s_axi_arvalid && s_axi_arready;
-    r_fire       = s_axi_rvalid && s_axi_rready;
-    ar_full_next = ar_fire;
-    rvalid_next  = ar_full || (s_axi_rvalid && !r_fire);
+    ar_fire     = s_axi_arvalid && s_axi_arready;
+    r_fire      = s_axi_rvalid && s_axi_rready;
+    rvalid_next = sample_full || (s_axi_rvalid && !r_fire);
   end
 
   always_ff @(posedge clk_axi) begin
     if (!axi_rst_n) begin
       ar_full       <= 1'b0;
+      sample_full   <= 1'b0;
       s_axi_rvalid  <= 1'b0;
       s_axi_arready <= 1'b0;
     end else begin
-      ar_full       <= ar_full_next;
+      ar_full       <= ar_fire;
+      sample_full   <= ar_full;
       s_axi_rvalid  <= rvalid_next;
-      s_axi_arready <= !ar_full_next && !rvalid_next;
+      s_axi_arready <= !ar_fire && !ar_full && !rvalid_next;
     end
   end
 
   always_ff @(posedge clk_axi) begin
-    if (ar_fire) begin
+    if (s_axi_arready) begin
       read_addr <= s_axi_araddr[11:2];
     end
   end
 
-  // read multiplexer
-  logic [2:0]  read_link;
-  logic [31:0] read_value;
+  // first selection
+  // The registers are sampled in the cycle after the address is accepted,
+  // which is the cycle in which a write accepted together with the read
+  // lands, so the read returns the value from before the write. The final
+  // selection follows one cycle later, from a decoded source, to keep both
+  // halves of the multiplexer well inside the capture-mode clock.
+  logic [2:0]         read_link;
+  logic [31:0]        global_value;
+  logic [SOURCES-1:0] source;
+
+  logic [SOURCES-1:0] sample_source;
+  logic [31:0]        sample_global;
+  logic [7:0]         sample_ack_interval;
+  logic               sample_enable;
+  logic [15:0]        sample_replay_timeout;
+  logic [31:0]        sample_crc_errors;
+  logic [31:0]        sample_naks_sent;
+  logic [31:0]        sample_replays;
+  logic [1:0]         sample_status;
 
   always_comb begin
-    read_link  = read_addr[5:3];
-    read_value = 32'd0;
+    read_link = read_addr[5:3];
+
+    case (read_addr)
+      ADDR_ID:           global_value = ID_VALUE;
+      ADDR_SCRATCH:      global_value = scratch;
+      ADDR_MBIST_STATUS: global_value = {8'd0, mbist_fail_addr, 3'd0, mbist_fail_macro, 5'd0, mbist_fail, mbist_done, mbist_busy};
+      ADDR_MBIST_CYCLES: global_value = {{(32-CYCLE_BITS){1'b0}}, mbist_cycles};
+      default:           global_value = 32'd0;
+    endcase
+
+    source = '0;
     if (read_addr[9:6] == 4'h1) begin
       case (read_addr[2:0])
-        LINK_CFG:       read_value = {16'd0, cfg_ack_interval[read_link], 7'd0, cfg_enable[read_link]};
-        REPLAY_TIMEOUT: read_value = {16'd0, cfg_replay_timeout[read_link]};
-        CRC_ERRORS:     read_value = crc_errors[read_link];
-        NAKS_SENT:      read_value = naks_sent[read_link];
-        REPLAYS:        read_value = replays[read_link];
-        LINK_STATUS:    read_value = {30'd0, status_wait[read_link], status_active[read_link]};
-        default:        read_value = 32'd0;
+        LINK_CFG:       source[SOURCE_CFG]     = 1'b1;
+        REPLAY_TIMEOUT: source[SOURCE_TIMEOUT] = 1'b1;
+        CRC_ERRORS:     source[SOURCE_CRC]     = 1'b1;
+        NAKS_SENT:      source[SOURCE_NAKS]    = 1'b1;
+        REPLAYS:        source[SOURCE_REPLAYS] = 1'b1;
+        LINK_STATUS:    source[SOURCE_STATUS]  = 1'b1;
+        default:        source = '0;
       endcase
     end else begin
-      case (read_addr)
-        ADDR_ID:           read_value = ID_VALUE;
-        ADDR_SCRATCH:      read_value = scratch;
-        ADDR_MBIST_STATUS: read_value = {8'd0, mbist_fail_addr, 3'd0, mbist_fail_macro, 5'd0, mbist_fail, mbist_done, mbist_busy};
-        ADDR_MBIST_CYCLES: read_value = {{(32-CYCLE_BITS){1'b0}}, mbist_cycles};
-        default:           read_value = 32'd0;
-      endcase
+      source[SOURCE_GLOBAL] = 1'b1;
     end
   end
 
   always_ff @(posedge clk_axi) begin
     if (ar_full) begin
+      sample_source         <= source;
+      sample_global         <= global_value;
+      sample_ack_interval   <= cfg_ack_interval[read_link];
+      sample_enable         <= cfg_enable[read_link];
+      sample_replay_timeout <= cfg_replay_timeout[read_link];
+      sample_crc_errors     <= crc_errors[read_link];
+      sample_naks_sent      <= naks_sent[read_link];
+      sample_replays        <= replays[read_link];
+      sample_status         <= {status_wait[read_link], status_active[read_link]};
+    end
+  end
+
+  // final selection
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = ({32{sample_source[SOURCE_GLOBAL]}}  & sample_global)
+               | ({32{sample_source[SOURCE_CFG]}}     & {16'd0, sample_ack_interval, 7'd0, sample_enable})
+               | ({32{sample_source[SOURCE_TIMEOUT]}} & {16'd0, sample_replay_timeout})
+               | ({32{sample_source[SOURCE_CRC]}}     & sample_crc_errors)
+               | ({32{sample_source[SOURCE_NAKS]}}    & sample_naks_sent)
+               | ({32{sample_source[SOURCE_REPLAYS]}} & sample_replays)
+               | ({32{sample_source[SOURCE_STATUS]}}  & {30'd0, sample_status});
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (sample_full) begin
       s_axi_rdata <= read_value;
     end
   end
