@@ -1,0 +1,149 @@
+NUM_THREADS ?= 8
+BUILD ?= build
+LEVELS = d2d_link d2d_top
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+MACRO_LIB = $(LIB_DIR)/fakeram_256x128.lib
+MACRO_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# slow corner libraries
+SLOW_LIBS = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))) $(MACRO_LIB)
+
+# Flops with no scan twin stay out, and so do the weakest sizes.
+DONT_USE_CELLS ?= DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICGx*DC_* *x1p*_ASAP7* *xp*_ASAP7*
+
+export NUM_THREADS PLATFORM_DIR SLOW_LIBS DONT_USE_CELLS
+
+include tools/tools.mk
+
+d2d_link_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/link/*.sv))
+d2d_link_SDC ?= constraints/d2d_link/flow.sdc
+d2d_link_BLACK_BOXES =
+d2d_link_MACRO_LEFS = $(MACRO_LEF)
+d2d_link_LIBS = $(SLOW_LIBS)
+
+d2d_top_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/link/*.sv rtl/top/*.sv))
+d2d_top_SDC ?= constraints/d2d_top/flow.sdc
+d2d_top_BLACK_BOXES = d2d_link
+d2d_top_MACRO_LEFS = $(BUILD)/d2d_link/3_place/d2d_link.lef
+d2d_top_LIBS = $(SLOW_LIBS) $(BUILD)/d2d_link/3_place/d2d_link_ss.lib
+
+FLOW_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
+
+# A stage is redone when the sum of its inputs' content changes. The sum file
+# is rewritten only then, so make's dates follow content, not touches.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo "$(1)"; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+define run_logged
+	@echo "$(2)"
+	@$(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+define level_rules
+$(1)_ENV = DESIGN=$(1) BUILD_DIR=$(BUILD) LEVEL_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC) MACRO_LEFS="$$($(1)_MACRO_LEFS)" SLOW_LIBS="$$($(1)_LIBS)"
+
+$(BUILD)/$(1)/1_synth/inputs.sum: FORCE $$($(1)_RTL) $$(wildcard constraints/$(1)/*.sdc) $$(TOOL_FILES) $$(SLOW_LIBS)
+	$$(call content_sum,$$(DONT_USE_CELLS) $$($(1)_BLACK_BOXES))
+
+$(BUILD)/$(1)/1_synth/$(1).v: $(BUILD)/$(1)/1_synth/inputs.sum
+	@rm -rf $$(@D)/stages $$@
+	$$(call run_logged,DESIGN=$(1) SYNTH_DIR=$$(@D) SDC_FILE=$$($(1)_SDC) RTL_FILES="$$($(1)_RTL)" BLACK_BOXES="$$($(1)_BLACK_BOXES)" $$(SYNTHESIZE),$$(@D)/synth.log)
+	@cat $$(@D)/counts.txt
+
+$(BUILD)/$(1)/2_floorplan/inputs.sum: FORCE $(BUILD)/$(1)/1_synth/$(1).v $$(wildcard constraints/$(1)/*.sdc) $$(FLOW_LIBRARY) $$($(1)_MACRO_LEFS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$(TOOL_FILES)
+	$$(call content_sum,$$(DONT_USE_CELLS))
+
+$(BUILD)/$(1)/2_floorplan/$(1).odb: $(BUILD)/$(1)/2_floorplan/inputs.sum
+	@rm -f $$@
+	$$(call run_logged,$$($(1)_ENV) STAGE_INPUT=$(BUILD)/$(1)/1_synth/$(1).v STAGE_DIR=$$(@D) $$(LAYOUT) flow/$(1)/floorplan.tcl,$$(@D)/floorplan.log)
+
+$(BUILD)/$(1)/3_place/inputs.sum: FORCE $(BUILD)/$(1)/2_floorplan/$(1).odb $$(wildcard constraints/$(1)/*.sdc) $$(FLOW_LIBRARY) $$($(1)_MACRO_LEFS) flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/$(1)/scan.tcl $$(TOOL_FILES)
+	$$(call content_sum,$$(DONT_USE_CELLS))
+
+$(BUILD)/$(1)/3_place/$(1).odb: $(BUILD)/$(1)/3_place/inputs.sum
+	@rm -f $$@
+	$$(call run_logged,$$($(1)_ENV) STAGE_INPUT=$(BUILD)/$(1)/2_floorplan/$(1).odb STAGE_DIR=$$(@D) $$(LAYOUT) flow/$(1)/place.tcl,$$(@D)/place.log)
+	@cat $$(@D)/summary.txt
+	$$(call run_logged,QT_QPA_PLATFORM=offscreen DEF_FILE=$$(@D)/$(1).def IMAGE_FILE=$$(@D)/$(1).png MACRO_LEFS="$$($(1)_MACRO_LEFS)" openroad -threads $$(NUM_THREADS) -no_splash -exit flow/lib/picture.tcl,$$(@D)/picture.log)
+
+$(BUILD)/$(1)/4_cts/inputs.sum: FORCE $(BUILD)/$(1)/3_place/$(1).odb $$(wildcard constraints/$(1)/*.sdc) $$(FLOW_LIBRARY) $$($(1)_MACRO_LEFS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(TOOL_FILES)
+	$$(call content_sum,$$(DONT_USE_CELLS))
+
+$(BUILD)/$(1)/4_cts/$(1).odb: $(BUILD)/$(1)/4_cts/inputs.sum
+	@rm -f $$@
+	$$(call run_logged,$$($(1)_ENV) STAGE_INPUT=$(BUILD)/$(1)/3_place/$(1).odb STAGE_DIR=$$(@D) $$(LAYOUT) flow/$(1)/clock.tcl,$$(@D)/clock.log)
+	@cat $$(@D)/summary.txt
+
+$(1)-synth: $(BUILD)/$(1)/1_synth/$(1).v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan/$(1).odb
+$(1)-place: $(BUILD)/$(1)/3_place/$(1).odb
+$(1)-cts: $(BUILD)/$(1)/4_cts/$(1).odb
+
+$(1)-early: $(1)-place
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/3_place/$(1).def
+
+$(1)-clean:
+	rm -rf $(BUILD)/$(1)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-early $(1)-clean
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# the partition's abstract and timing view, for the top
+$(BUILD)/d2d_link/3_place/views.sum: FORCE $(BUILD)/d2d_link/3_place/d2d_link.odb $(wildcard constraints/d2d_link/*.sdc) $(FLOW_LIBRARY) $(TOOL_FILES)
+	$(call content_sum,)
+
+$(BUILD)/d2d_link/3_place/d2d_link_ss.lib: $(BUILD)/d2d_link/3_place/views.sum
+	$(call run_logged,$(d2d_link_ENV) STAGE_INPUT=$(@D)/d2d_link.odb STAGE_DIR=$(@D) VIEW_FILE=$@ $(LAYOUT) flow/lib/views.tcl,$(@D)/views.log)
+
+$(BUILD)/d2d_link/3_place/d2d_link.lef $(BUILD)/d2d_link/3_place/d2d_link.noscan.v $(BUILD)/d2d_link/scan_map.tsv: $(BUILD)/d2d_link/3_place/d2d_link.odb
+
+$(BUILD)/d2d_top/2_floorplan/inputs.sum: $(BUILD)/d2d_link/3_place/d2d_link_ss.lib
+$(BUILD)/d2d_top/3_place/inputs.sum: $(BUILD)/d2d_link/3_place/d2d_link_ss.lib $(BUILD)/d2d_link/scan_map.tsv
+
+# equivalence of the placed, stitched partition with its rtl
+$(BUILD)/d2d_link/eq/inputs.sum: FORCE $(BUILD)/d2d_link/3_place/d2d_link.noscan.v $(BUILD)/d2d_link/1_synth/d2d_link.v $(d2d_link_RTL) $(SLOW_LIBS) $(wildcard tools/equivalence/*)
+	$(call content_sum,)
+
+$(BUILD)/d2d_link/eq/passed: $(BUILD)/d2d_link/eq/inputs.sum
+	@rm -f $@
+	$(call run_logged,RTL_FILES="$(d2d_link_RTL)" $(EQUIVALENCE) d2d_link $(BUILD)/d2d_link,$(@D)/run.log)
+	@touch $@
+
+d2d_link-eq: $(BUILD)/d2d_link/eq/passed
+
+synth: $(foreach level,$(LEVELS),$(level)-synth)
+floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
+place: $(foreach level,$(LEVELS),$(level)-place)
+early: $(foreach level,$(LEVELS),$(level)-early)
+
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory d2d_link-place && $(MAKE) --no-print-directory d2d_link-eq; \
+	status=$$?; echo "ci flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+ifneq ($(wildcard murphi/model.mk),)
+include murphi/model.mk
+else
+model:
+	@echo "murphi/model.mk is missing" >&2; exit 1
+endif
+
+bench:
+	bash tb/run.sh
+
+checks:
+	python3 scripts/check_floorplan.py
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+FORCE:
+
+.PHONY: synth floorplan place early ci-flow model bench checks clean d2d_link-eq FORCE
