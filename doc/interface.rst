@@ -185,7 +185,12 @@ Link clear
 ~~~~~~~~~~
 
 A link is active while ``phy_link_up`` is high, ``LINK_CFG.ENABLE`` is 1,
-``mbist_mode`` is 0 and the link is out of reset. While it is not active,
+``mbist_mode`` is 0 and the link is out of reset. The link samples these
+conditions in a register. Beats on ``phy_rx`` are taken from the first cycle
+in which ``phy_link_up`` is high. ``txl_ready`` and ``phy_tx_valid`` fall in
+the cycle after ``phy_link_up`` falls: a beat taken on ``txl`` in the cycle in
+which ``phy_link_up`` falls is lost with the link state, and the PHY ignores
+``phy_tx`` in that cycle. While it is not active,
 all its sequence, ACK, window, replay, timer and WAIT state is clear,
 ``phy_tx_valid`` and ``txl_ready`` are low, phy_rx beats are ignored, and
 halves not yet started on the delivery port are discarded. A half whose

@@ -111,10 +111,11 @@ module d2d_link #(
   assign scan_out      = 8'd0;
 
   // receive
+  // beats are taken from the first cycle of link-up, before link_active follows
   link_rx_beat u_rx_beat (
     .clk          (clk),
     .rst_n        (rst_n),
-    .link_active  (link_active),
+    .link_active  (active_next),
     .phy_rx_data  (phy_rx_data),
     .phy_rx_valid (phy_rx_valid),
     .beat_data    (beat_data),
