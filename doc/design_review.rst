@@ -150,3 +150,48 @@ by its file under ``runs/``.
        from a decoded header still in the receive pipeline, and a port
        changes hands at a half boundary with no idle cycle.
      - ``test=exchange``, the pipeline model
+
+Protocol models
+---------------
+
+The two Murphi models (doc/models.rst) were run on the specified protocol
+and on variants that drop one of its rules. Every specified configuration
+passed, and each variant gave the counterexample below, which the bench
+repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - variant
+     - counterexample
+     - covered by
+   * - replays carry the stored ACK
+     - a flit refused for room is replayed by the timer with its old ACK
+       and retires a flit that the far end never released (S1)
+     - ``test=errors``, ``tests/model``
+   * - no ACK on a dropped duplicate
+     - a corrupted ACK control flit leaves only silent duplicates, and the
+       link hangs (S2)
+     - ``test=oneway``, ``tests/model``
+   * - ACKs ignored in WAIT
+     - the same stimulus keeps the receiver in WAIT for good (S2)
+     - ``test=oneway``
+   * - no lookahead request
+     - links exchanging stacks idle a port one cycle at every exchange (S5)
+     - ``test=exchange``
+   * - FIFO room judged before the cycle's read
+     - a link whose first flit goes to the other link's port starts a
+       cycle late and then drops every half for room
+     - ``test=exchange``, which starts each link on the port that the
+       other link owns
+   * - replay read in the cycle of the last write
+     - a NAK in beat 2 makes the replay read slot 0 while beat 3 is
+       written (R7)
+     - ``test=errors`` (a NAK at 14 offsets around a flit in progress)
+
+The models left two rules to be settled, and the specification now holds
+them: ACKs are taken in every receiver state, and a receiver that drops a
+duplicate sends an ACK at once. A receiver whose far end sends only
+control flits may stay in WAIT after a corrupted one, which is harmless
+because ACKs are taken in WAIT.
