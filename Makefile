@@ -7,13 +7,21 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIB = $(LIB_DIR)/fakeram_256x128.lib
 MACRO_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-# slow corner libraries
+# corner libraries, the macro's typical view in each
 SLOW_LIBS = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))) $(MACRO_LIB)
+TYPICAL_LIBS = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavour)_TT_nldm_2[12]*.lib*))) $(MACRO_LIB)
+
+# The FF folder links its SIMPLE RVT view under a second date (250407), so
+# the date pattern takes it once.
+FAST_LIBS = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavour)_FF_nldm_2[12]*.lib*))) $(MACRO_LIB)
+
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # Flops with no scan twin stay out, and so do the weakest sizes.
 DONT_USE_CELLS ?= DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICGx*DC_* *x1p*_ASAP7* *xp*_ASAP7*
 
-export NUM_THREADS PLATFORM_DIR SLOW_LIBS DONT_USE_CELLS
+export NUM_THREADS PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS DONT_USE_CELLS
 
 include tools/tools.mk
 
@@ -22,14 +30,20 @@ d2d_link_SDC ?= constraints/d2d_link/flow.sdc
 d2d_link_BLACK_BOXES =
 d2d_link_MACRO_LEFS = $(MACRO_LEF)
 d2d_link_LIBS = $(SLOW_LIBS)
+d2d_link_FAST_LIBS = $(FAST_LIBS)
+d2d_link_TYPICAL_LIBS = $(TYPICAL_LIBS)
+d2d_link_GDS = $(CELL_GDS)
 
 d2d_top_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/link/*.sv rtl/top/*.sv))
 d2d_top_SDC ?= constraints/d2d_top/flow.sdc
 d2d_top_BLACK_BOXES = d2d_link
-d2d_top_MACRO_LEFS = $(BUILD)/d2d_link/3_place/d2d_link.lef
-d2d_top_LIBS = $(SLOW_LIBS) $(BUILD)/d2d_link/3_place/d2d_link_ss.lib
+d2d_top_MACRO_LEFS = $(BUILD)/d2d_link/6_final/d2d_link.lef
+d2d_top_LIBS = $(SLOW_LIBS) $(BUILD)/d2d_link/6_final/d2d_link_ss.lib
+d2d_top_FAST_LIBS = $(FAST_LIBS) $(BUILD)/d2d_link/6_final/d2d_link_ff.lib
+d2d_top_TYPICAL_LIBS = $(TYPICAL_LIBS) $(BUILD)/d2d_link/6_final/d2d_link_tt.lib
+d2d_top_GDS = $(CELL_GDS) $(BUILD)/d2d_link/6_final/d2d_link.gds
 
-FLOW_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIBRARY = $(filter-out flow/lib/eco.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 # A stage is redone when the sum of its inputs' content changes. The sum file
 # is rewritten only then, so make's dates follow content, not touches.
@@ -46,6 +60,7 @@ endef
 
 define level_rules
 $(1)_ENV = DESIGN=$(1) BUILD_DIR=$(BUILD) LEVEL_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC) MACRO_LEFS="$$($(1)_MACRO_LEFS)" SLOW_LIBS="$$($(1)_LIBS)"
+$(1)_CORNER_ENV = $$($(1)_ENV) FAST_LIBS="$$($(1)_FAST_LIBS)" TYPICAL_LIBS="$$($(1)_TYPICAL_LIBS)" CORNERS="slow fast"
 
 $(BUILD)/$(1)/1_synth/inputs.sum: FORCE $$($(1)_RTL) $$(wildcard constraints/$(1)/*.sdc) $$(TOOL_FILES) $$(SLOW_LIBS)
 	$$(call content_sum,$$(DONT_USE_CELLS) $$($(1)_BLACK_BOXES))
@@ -71,18 +86,54 @@ $(BUILD)/$(1)/3_place/$(1).odb: $(BUILD)/$(1)/3_place/inputs.sum
 	@cat $$(@D)/summary.txt
 	$$(call run_logged,QT_QPA_PLATFORM=offscreen DEF_FILE=$$(@D)/$(1).def IMAGE_FILE=$$(@D)/$(1).png MACRO_LEFS="$$($(1)_MACRO_LEFS)" openroad -threads $$(NUM_THREADS) -no_splash -exit flow/lib/picture.tcl,$$(@D)/picture.log)
 
-$(BUILD)/$(1)/4_cts/inputs.sum: FORCE $(BUILD)/$(1)/3_place/$(1).odb $$(wildcard constraints/$(1)/*.sdc) $$(FLOW_LIBRARY) $$($(1)_MACRO_LEFS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(TOOL_FILES)
+$(BUILD)/$(1)/4_cts/inputs.sum: FORCE $(BUILD)/$(1)/3_place/$(1).odb $$(wildcard constraints/$(1)/*.sdc) $$(FLOW_LIBRARY) $$($(1)_MACRO_LEFS) $$($(1)_FAST_LIBS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(TOOL_FILES)
 	$$(call content_sum,$$(DONT_USE_CELLS))
 
 $(BUILD)/$(1)/4_cts/$(1).odb: $(BUILD)/$(1)/4_cts/inputs.sum
 	@rm -f $$@
-	$$(call run_logged,$$($(1)_ENV) STAGE_INPUT=$(BUILD)/$(1)/3_place/$(1).odb STAGE_DIR=$$(@D) $$(LAYOUT) flow/$(1)/clock.tcl,$$(@D)/clock.log)
+	$$(call run_logged,$$($(1)_CORNER_ENV) STAGE_INPUT=$(BUILD)/$(1)/3_place/$(1).odb STAGE_DIR=$$(@D) $$(LAYOUT) flow/$(1)/clock.tcl,$$(@D)/clock.log)
+	@cat $$(@D)/summary.txt
+
+$(BUILD)/$(1)/5_route/inputs.sum: FORCE $(BUILD)/$(1)/4_cts/$(1).odb $$(wildcard constraints/$(1)/*.sdc) $$(FLOW_LIBRARY) $$($(1)_MACRO_LEFS) flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(TOOL_FILES)
+	$$(call content_sum,$$(DONT_USE_CELLS))
+
+$(BUILD)/$(1)/5_route/$(1).odb: $(BUILD)/$(1)/5_route/inputs.sum
+	@rm -f $$@
+	$$(call run_logged,$$($(1)_CORNER_ENV) STAGE_INPUT=$(BUILD)/$(1)/4_cts/$(1).odb STAGE_DIR=$$(@D) $$(LAYOUT) flow/$(1)/route.tcl,$$(@D)/route.log)
+	@cat $$(@D)/summary.txt
+
+# The final database, netlist and DEF, then the GDS and a picture from the
+# DEF, as OpenROAD and KLayout read no database of the layout tool.
+$(BUILD)/$(1)/6_final/inputs.sum: FORCE $(BUILD)/$(1)/5_route/$(1).odb $$(wildcard constraints/$(1)/*.sdc) $$(FLOW_LIBRARY) flow/lib/stream.py $$($(1)_GDS) flow/$(1)/setup.tcl flow/$(1)/final.tcl $$(TOOL_FILES)
+	$$(call content_sum,$$(DONT_USE_CELLS))
+
+$(BUILD)/$(1)/6_final/$(1).gds: $(BUILD)/$(1)/6_final/inputs.sum
+	@rm -f $$@
+	$$(call run_logged,$$($(1)_CORNER_ENV) STAGE_INPUT=$(BUILD)/$(1)/5_route/$(1).odb STAGE_DIR=$$(@D) $$(LAYOUT) flow/$(1)/final.tcl,$$(@D)/final.log)
+	@cat $$(@D)/summary.txt
+	$$(call run_logged,klayout -zz -r flow/lib/stream.py -rd design=$(1) -rd def_file=$$(@D)/$(1).def -rd gds_file=$$@ -rd lefs="$$(KIT_LEFS) $$($(1)_MACRO_LEFS)" -rd cell_gds="$$($(1)_GDS)" -rd layer_map=$$(PLATFORM_DIR)/KLayout/asap7.lyt,$$(@D)/stream.log)
+	$$(call run_logged,QT_QPA_PLATFORM=offscreen DEF_FILE=$$(@D)/$(1).def IMAGE_FILE=$$(@D)/$(1).png MACRO_LEFS="$$($(1)_MACRO_LEFS)" openroad -threads $$(NUM_THREADS) -no_splash -exit flow/lib/picture.tcl,$$(@D)/picture.log)
+
+# repairs on the sign-off parasitics
+$(BUILD)/$(1)/7_eco/inputs.sum: FORCE $(BUILD)/$(1)/6_final/$(1).gds $$(wildcard $(BUILD)/signoff-$(1)-timing/parasitics/*.spef) $$(wildcard constraints/$(1)/*.sdc) $$(FLOW_LIBRARY) flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $$(TOOL_FILES)
+	$$(call content_sum,$$(DONT_USE_CELLS))
+
+$(BUILD)/$(1)/7_eco/$(1).odb: $(BUILD)/$(1)/7_eco/inputs.sum
+	@rm -f $$@
+	$$(call run_logged,$$($(1)_CORNER_ENV) STAGE_INPUT=$(BUILD)/$(1)/6_final/$(1).odb PARASITICS_DIR=$(BUILD)/signoff-$(1)-timing/parasitics STAGE_DIR=$$(@D) $$(LAYOUT) flow/$(1)/eco.tcl,$$(@D)/eco.log)
 	@cat $$(@D)/summary.txt
 
 $(1)-synth: $(BUILD)/$(1)/1_synth/$(1).v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan/$(1).odb
 $(1)-place: $(BUILD)/$(1)/3_place/$(1).odb
 $(1)-cts: $(BUILD)/$(1)/4_cts/$(1).odb
+$(1)-route: $(BUILD)/$(1)/5_route/$(1).odb
+$(1)-final: $(BUILD)/$(1)/6_final/$(1).gds
+$(1)-eco: $(BUILD)/$(1)/7_eco/$(1).odb
+
+# slack, limits and the tree on the final layout, one run at a time
+$(1)-timing: $(1)-final
+	signoff run signoff/$(1).toml --only slack,electrical,clocks --out $(BUILD)/signoff-$(1)-timing -j $$(NUM_THREADS)
 
 $(1)-early: $(1)-place
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/3_place/$(1).def
@@ -90,22 +141,31 @@ $(1)-early: $(1)-place
 $(1)-clean:
 	rm -rf $(BUILD)/$(1)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-early $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-timing $(1)-early $(1)-clean
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# the partition's abstract and timing view, for the top
-$(BUILD)/d2d_link/3_place/views.sum: FORCE $(BUILD)/d2d_link/3_place/d2d_link.odb $(wildcard constraints/d2d_link/*.sdc) $(FLOW_LIBRARY) $(TOOL_FILES)
+# The routed partition's timing views, one corner a session, since with
+# several corners loaded every view takes the slow clock to output.
+$(BUILD)/d2d_link/6_final/views.sum: FORCE $(BUILD)/d2d_link/6_final/d2d_link.gds $(wildcard constraints/d2d_link/*.sdc) $(FLOW_LIBRARY) $(TOOL_FILES)
 	$(call content_sum,)
 
-$(BUILD)/d2d_link/3_place/d2d_link_ss.lib: $(BUILD)/d2d_link/3_place/views.sum
-	$(call run_logged,$(d2d_link_ENV) STAGE_INPUT=$(@D)/d2d_link.odb STAGE_DIR=$(@D) VIEW_FILE=$@ $(LAYOUT) flow/lib/views.tcl,$(@D)/views.log)
+$(BUILD)/d2d_link/6_final/d2d_link_%.lib: $(BUILD)/d2d_link/6_final/views.sum
+	$(call run_logged,$(d2d_link_CORNER_ENV) CORNERS=$(view_corner_$*) STAGE_INPUT=$(@D)/d2d_link.odb STAGE_DIR=$(@D) VIEW_FILE=$@ $(LAYOUT) flow/lib/views.tcl,$(@D)/views_$*.log)
 
-$(BUILD)/d2d_link/3_place/d2d_link.lef $(BUILD)/d2d_link/3_place/d2d_link.noscan.v $(BUILD)/d2d_link/scan_map.tsv: $(BUILD)/d2d_link/3_place/d2d_link.odb
+view_corner_ss = slow
+view_corner_tt = typical
+view_corner_ff = fast
+PARTITION_VIEWS = $(foreach corner,ss tt ff,$(BUILD)/d2d_link/6_final/d2d_link_$(corner).lib)
 
-$(BUILD)/d2d_top/2_floorplan/inputs.sum: $(BUILD)/d2d_link/3_place/d2d_link_ss.lib
-$(BUILD)/d2d_top/3_place/inputs.sum: $(BUILD)/d2d_link/3_place/d2d_link_ss.lib $(BUILD)/d2d_link/scan_map.tsv
+d2d_link-views: $(PARTITION_VIEWS)
+
+$(BUILD)/d2d_link/3_place/d2d_link.noscan.v $(BUILD)/d2d_link/scan_map.tsv: $(BUILD)/d2d_link/3_place/d2d_link.odb
+$(BUILD)/d2d_link/6_final/d2d_link.lef: $(BUILD)/d2d_link/6_final/d2d_link.gds
+
+$(BUILD)/d2d_top/2_floorplan/inputs.sum: $(PARTITION_VIEWS)
+$(BUILD)/d2d_top/3_place/inputs.sum: $(PARTITION_VIEWS) $(BUILD)/d2d_link/scan_map.tsv
 
 # equivalence of the placed, stitched partition with its rtl
 $(BUILD)/d2d_link/eq/inputs.sum: FORCE $(BUILD)/d2d_link/3_place/d2d_link.noscan.v $(BUILD)/d2d_link/1_synth/d2d_link.v $(d2d_link_RTL) $(SLOW_LIBS) $(wildcard tools/equivalence/*)
@@ -121,6 +181,7 @@ d2d_link-eq: $(BUILD)/d2d_link/eq/passed
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
+final: $(foreach level,$(LEVELS),$(level)-final)
 early: $(foreach level,$(LEVELS),$(level)-early)
 
 ci-flow:
@@ -146,4 +207,5 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan place early ci-flow model bench checks clean d2d_link-eq FORCE
+.PHONY: synth floorplan place final early ci-flow model bench checks clean d2d_link-eq d2d_link-views FORCE
+include ci.mk

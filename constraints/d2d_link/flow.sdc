@@ -4,3 +4,16 @@ create_clock -name clk -period 888.888 [get_ports clk]
 # beside the functional ones and repairs hold on the scan chains.
 set scan_delay 470
 source [file join [file dirname [info script]] common.sdc]
+
+# Every signed-off mode holds test_mode, scan_en and mbist_mode by case
+# analysis, and scan_en changes only between shift and capture under the
+# tester's 10 ns clock, so their at-speed setup is no real requirement. Setup
+# from them is false here; hold stays timed for the repair of shift paths.
+set_false_path -setup -from [get_ports {test_mode scan_en mbist_mode}]
+
+# In the die, an input's hold is read from the top's early reference arrival
+# to this partition's late clock pin, and the 5% derates on the top's own
+# 300 ps of tree (FF) cost about 30 ps that the partition alone never sees.
+# The phy pins abut the die edge, so the top has no room to repair them. The
+# flow therefore repairs input hold here as if each input came 35 ps early.
+set_input_delay {*}$outside -min -35 [all_inputs -no_clocks]

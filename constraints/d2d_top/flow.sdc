@@ -12,3 +12,9 @@ create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 [get_p
 set scan_delay 200
 set axi_delay 960
 source [file join [file dirname [info script]] common.sdc]
+
+# Every signed-off mode holds test_mode, scan_en and mbist_mode by case
+# analysis, and scan_en changes only between shift and capture under the
+# tester's 10 ns clock, so their at-speed setup is no real requirement. Setup
+# from them is false here; hold stays timed for the repair of shift paths.
+set_false_path -setup -from [get_ports {test_mode scan_en mbist_mode}]

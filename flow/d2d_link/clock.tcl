@@ -15,7 +15,7 @@ set buffers {}
 foreach size {4 6f 8 12f} {
   lappend buffers [[lindex [masters_matching BUFx${size}_ASAP7_75t_R] 0] getName]
 }
-clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end]
+clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -max_skew 20
 
 # constraints behind the tree
 set ::clock_tree_built 1
@@ -119,9 +119,13 @@ foreach inst [instances_of fakeram_256x128] {
   puts [format "%s clocked at %.1f ps, its input registers at %.1f ps" [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise] $register_arrival]
 }
 
-# Setup is repaired here at the slow corner alone. Hold waits for a session
-# with the fast corner loaded, where the macros' 50 ps input hold binds.
+# setup, then hold at both corners
 repair_timing -setup -skip_pin_swap
+set buffers_before [dict get [count_cells] buffers]
+
+# Hold is repaired 8 ps past its need, as the partition's hold read 4 to 6 ps
+# worse in the whole die than alone.
+repair_timing -hold -hold_margin 8 -skip_pin_swap
 detailed_placement
 estimate_parasitics -placement
 
@@ -130,7 +134,14 @@ check_macros
 check_legal
 check_supplies
 check_constrained $::env(STAGE_DIR)/check_setup.rpt
+check_buffered scan_en 16
 
 report_stage $::env(STAGE_DIR)
-report_clock_skew > $::env(STAGE_DIR)/clock_skew.rpt
+set summary [open $::env(STAGE_DIR)/summary.txt a]
+puts $summary "hold buffers [expr {[dict get [count_cells] buffers] - $buffers_before}]"
+close $summary
+foreach corner $::env(CORNERS) {
+  report_clock_skew -corner $corner > $::env(STAGE_DIR)/clock_skew_$corner.rpt
+  report_clock_latency -corner $corner > $::env(STAGE_DIR)/clock_latency_$corner.rpt
+}
 save_stage $::env(DESIGN)

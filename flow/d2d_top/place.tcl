@@ -41,6 +41,11 @@ foreach inst [$block getInsts] {
 # scan chains by location
 source [file join $flow_dir scan.tcl]
 
+# The phy ports lie on the partitions' own pins at the die edge, so a
+# buffer on those nets would sit in a channel and pull the wire across a
+# partition and back.
+set_dont_touch [get_nets -of_objects [get_ports phy*]]
+
 # buffers, sizes and legal sites
 estimate_parasitics -placement
 repair_design

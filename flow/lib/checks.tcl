@@ -74,3 +74,47 @@ proc check_legal {} {
     fail "placement is not legal: $message"
   }
 }
+
+proc check_buffered {port most} {
+  set net [[[stage_block] findBTerm $port] getNet]
+  set loads [expr {[llength [$net getITerms]]}]
+  if {$loads > $most} {
+    fail "$port drives $loads pins, more than $most, with no buffer tree"
+  }
+}
+
+proc check_routed {folder} {
+  detailed_route -check_only -output_drc $folder/drc.rpt
+  set input [open $folder/drc.rpt]
+  set markers [regexp -all {violation type} [read $input]]
+  close $input
+  set faults [check_wiring]
+  set report [open $folder/routing.txt w]
+  puts $report "router markers $markers"
+  puts $report "wiring faults $faults"
+  close $report
+  if {$markers > 0 || $faults > 0} {
+    fail "$markers router markers and $faults wiring faults, in $folder/drc.rpt"
+  }
+}
+
+# no shape of the layer above the given height in an abstract
+proc check_band_free {lef_path layer_name floor} {
+  set input [open $lef_path]
+  set text [read $input]
+  close $input
+  set crossing 0
+  foreach section [regexp -all -inline {LAYER\s+\S+\s*;[^L]*} $text] {
+    if {![regexp "^LAYER\\s+$layer_name\\s*;" $section]} {
+      continue
+    }
+    foreach {- y1 y2} [regexp -all -inline {RECT\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+)} $section] {
+      if {max($y1, $y2) > $floor + 1e-3} {
+        incr crossing
+      }
+    }
+  }
+  if {$crossing > 0} {
+    fail "$crossing $layer_name shapes of $lef_path reach above $floor um"
+  }
+}

@@ -33,9 +33,26 @@ proc read_kit {} {
   foreach view $::env(MACRO_LEFS) {
     read_lef $view
   }
-  foreach library $::env(SLOW_LIBS) {
-    read_liberty $library
+  set corners slow
+  if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
   }
+  if {[llength $corners] == 1} {
+    foreach library [corner_libraries $corners] {
+      read_liberty $library
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library [corner_libraries $corner] {
+      read_liberty -corner $corner $library
+    }
+  }
+}
+
+proc corner_libraries {corner} {
+  return $::env([string toupper $corner]_LIBS)
 }
 
 proc load_stage {path} {

@@ -44,7 +44,7 @@ proc summarize_paths {json_path} {
 }
 
 proc count_cells {} {
-  set counts [dict create cells 0 flops 0 buffers 0 macros 0 taps 0 LVT 0 RVT 0 SLVT 0]
+  set counts [dict create cells 0 flops 0 buffers 0 macros 0 taps 0 fillers 0 LVT 0 RVT 0 SLVT 0]
   set area 0.0
   foreach inst [[stage_block] getInsts] {
     set master [$inst getMaster]
@@ -55,6 +55,10 @@ proc count_cells {} {
     }
     if {[string match TAPCELL* $name]} {
       dict incr counts taps
+      continue
+    }
+    if {[regexp {^(FILLER|DECAP)} $name]} {
+      dict incr counts fillers
       continue
     }
     dict incr counts cells
@@ -83,6 +87,9 @@ proc utilization {} {
   set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
@@ -94,6 +101,27 @@ proc utilization {} {
     [expr {100.0 * ($cells + $macros) / $core_area}] [expr {100.0 * $cells / ($core_area - $macros)}]]
 }
 
+proc slack_lines {} {
+  if {![info exists ::env(CORNERS)] || [llength $::env(CORNERS)] < 2} {
+    return [list [format "setup wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]] \
+      [format "hold wns %.1f ps" [sta::worst_slack -min]]]
+  }
+  set lines {}
+  foreach corner $::env(CORNERS) {
+    lappend lines [format "%s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  return $lines
+}
+
+proc report_stage_brief {path} {
+  set report [open $path w]
+  puts $report [join [slack_lines] "\n"]
+  puts $report "utilization [utilization]"
+  close $report
+}
+
 proc report_stage {folder} {
   report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $folder/setup.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $folder/hold.rpt
@@ -101,12 +129,12 @@ proc report_stage {folder} {
 
   set summary [open $folder/summary.txt w]
   puts $summary "design $::env(DESIGN)"
-  puts $summary [format "setup wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
-  puts $summary [format "hold wns %.1f ps" [sta::worst_slack -min]]
+  puts $summary [join [slack_lines] "\n"]
   puts $summary "utilization [utilization]"
   dict for {name value} [count_cells] {
     puts $summary "$name $value"
   }
+  report_clock_arrival $summary
   puts $summary "worst paths: slack ps, levels, wire share, start -> end"
   foreach line [summarize_paths $folder/setup.json] {
     puts $summary $line
@@ -123,3 +151,45 @@ proc write_without_ports {ports path} {
   }
   write_verilog $path
 }
+
+# clock arrival at the registers, and at those on port paths
+proc report_clock_arrival {summary} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return
+  }
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  if {[dict size $arrivals] == 0} {
+    return
+  }
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $summary [format "clock arrival at %d registers: %.1f to %.1f ps, mean %.1f ps" \
+    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+
+  set port_registers {}
+  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+    if {![catch {get_property $pin instance} inst]} {
+      lappend port_registers [get_full_name $inst]
+    }
+  }
+  set worst 0.0
+  set worst_name ""
+  foreach name [lsort -unique $port_registers] {
+    if {![dict exists $arrivals $name/CLK]} {
+      continue
+    }
+    set gap [expr {abs([dict get $arrivals $name/CLK] - $mean)}]
+    if {$gap > $worst} {
+      set worst $gap
+      set worst_name $name
+    }
+  }
+  puts $summary [format "port registers: farthest %.1f ps from the mean (%s)" $worst $worst_name]
+}
+

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] design.tcl]
 
 # Views are written from a copy of the constraints without set_driving_cell,
 # which would otherwise add the port driver's delay to every arc of the model.
-set copy [file join $::env(STAGE_DIR) view_constraints]
+set copy [file join $::env(STAGE_DIR) view_constraints_$::env(CORNERS)]
 file mkdir $copy
 foreach source [glob [file join [file dirname $::env(SDC_FILE)] *.sdc]] {
   set input [open $source]
@@ -16,9 +16,11 @@ foreach source [glob [file join [file dirname $::env(SDC_FILE)] *.sdc]] {
   close $output
 }
 
+# one corner, on the routed and extracted layout
 read_kit
 load_stage $::env(STAGE_INPUT)
+set clock_tree_built 1
 read_constraints [file join $copy [file tail $::env(SDC_FILE)]]
 set_wire_values
-estimate_parasitics -placement
-write_timing_model -library_name $::env(DESIGN)_ss $::env(VIEW_FILE)
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_FILE)]] $::env(VIEW_FILE)

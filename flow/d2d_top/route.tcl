@@ -1,0 +1,39 @@
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set block [stage_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# global route
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_brief $::env(STAGE_DIR)/global_route.txt
+
+# repair on the global routes
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5 -skip_pin_swap
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage_brief $::env(STAGE_DIR)/global_route_repaired.txt
+
+# M8 and M9 carry the supply mesh alone
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter 64
+
+# repair on extracted wires
+repair_routed_timing -rounds 2 -hold_margin 3 -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+
+# fill
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+
+# ci checks
+check_macros
+check_legal
+check_supplies
+check_routed $::env(STAGE_DIR)
+
+extract_parasitics -for_timing
+report_stage $::env(STAGE_DIR)
+save_stage $::env(DESIGN)

@@ -1,0 +1,93 @@
+proc read_signoff_parasitics {folder} {
+  foreach {corner name} {slow SS fast FF} {
+    set path [file join $folder $name.spef]
+    if {![file exists $path]} {
+      fail "no sign-off parasitics at $path"
+    }
+    read_spef -corner $corner $path
+  }
+}
+
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[stage_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+  }
+  return $places
+}
+
+# An input that switches must meet a buffer first, and those that meet
+# logic at once get one here.
+proc buffer_bare_inputs {} {
+  set buffer [lindex [masters_matching BUFx2_ASAP7_75t_R] 0]
+  foreach bterm [[stage_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    if {[$bterm getName] in {clk}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![is_repeater [$iterm getInst]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell [$buffer getName] -net [$net getName] -buffer_name port_buffer -net_name port_net
+    }
+  }
+}
+
+# One round on the sign-off parasitics: limits, setup, then hold. Nets of
+# new, resized or moved cells lose their wires and are routed again.
+proc eco_round {route_options} {
+  set folder $::env(STAGE_DIR)
+  report_stage_brief $folder/before.txt
+
+  remove_fillers
+  set before [cell_places]
+  global_route -start_incremental
+  buffer_bare_inputs
+  repair_design
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin 0 -skip_pin_swap
+  detailed_placement
+  set after [cell_places]
+
+  set touched {}
+  dict for {name place} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+      lappend touched $name
+    }
+  }
+  set nets {}
+  foreach name $touched {
+    foreach iterm [[[stage_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if {[dict size $nets] > 0} {
+    detailed_route {*}$route_options -output_drc $folder/route_drc.rpt
+  }
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+
+  set report [open $folder/edits.txt w]
+  puts $report "cells changed or moved [llength $touched], nets routed again [dict size $nets]"
+  foreach name [lrange $touched 0 199] {
+    puts $report "$name [dict get $after $name]"
+  }
+  close $report
+  return [llength $touched]
+}
