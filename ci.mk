@@ -1,6 +1,6 @@
 # checks run on every landing, in order; each step is counted, none stops the rest
 CI_OUT = $(BUILD)/ci
-CI_STEPS = pytest unit-retry-buffer lock signoff-link signoff-top flow early-link early-top floorplan
+CI_STEPS = pytest unit-retry-buffer unit-link unit-top lock signoff-link signoff-top flow early-link early-top floorplan
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -20,7 +20,13 @@ ci-pytest:
 	python3 -m pytest -q tests/model tests/checks tests/scripts
 
 ci-unit-retry-buffer:
-	RETRY_BUFFER_DIR=$(CI_OUT)/retry_buffer bash tests/retry_buffer/run.sh
+	bash tests/retry_buffer/run.sh
+
+ci-unit-link:
+	bash tests/link_unit/run.sh
+
+ci-unit-top:
+	bash tests/top_unit/run.sh
 
 ci-lock:
 	signoff lock
