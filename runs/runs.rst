@@ -1,0 +1,100 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS for setup
+and at FF for hold unless stated. The records beside this table give the
+paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - router DRC
+     - cell area
+   * - 01
+     - d2d_link
+     - synthesis, CRC as chains
+     - -7.9 ns
+     -
+     -
+     -
+     -
+     - 34,000 cells
+   * - 01
+     - d2d_link
+     - synthesis
+     - -50.7 ps (estimate)
+     - -954 ps
+     -
+     -
+     -
+     - 27,635 cells
+   * - 02
+     - d2d_link
+     - placement, 123.12 um high
+     - +38.4 ps
+     - 0
+     - -9.0 ps (ideal clocks)
+     -
+     -
+     - 4,914 um2
+   * - 02
+     - d2d_link
+     - placement, 133.92 um high
+     - +35.8 ps
+     - 0
+     - -43.4 ps (ideal clocks)
+     -
+     -
+     - 4,971 um2
+   * - 03
+     - d2d_top
+     - placement
+     - -140.6 ps
+     - -554 ps
+     - -6.6 ps (ideal clocks)
+     -
+     -
+     - 30,217 cells
+   * - 03
+     - d2d_top
+     - placement, test pins and row registers fixed
+     - +49.2 ps
+     - 0
+     - -8.5 ps (ideal clocks)
+     -
+     -
+     - 4,131 um2
+   * - 05
+     - d2d_link
+     - final, extracted
+     - +16.7 ps
+     - 0
+     - +8.7 ps
+     - 0
+     - 0
+     - 5,742 um2
+   * - 05
+     - d2d_link
+     - sign-off timing subset
+     - +27.0 ps
+     - 0
+     - +8.2 ps
+     -
+     -
+     -
+   * - 05
+     - d2d_top
+     - global route
+     - -85.9 ps
+     -
+     - -22.4 ps
+     - 1 track
+     -
+     -
