@@ -40,8 +40,9 @@ ci-signoff-top:
 ci-early-link: d2d_link-place
 	signoff run signoff/d2d_link.toml --early $(BUILD)/d2d_link/3_place/d2d_link.def -j $(NUM_THREADS) --out $(CI_OUT)/early-d2d_link
 
-ci-early-top: d2d_top-place
-	signoff run signoff/d2d_top.toml --early $(BUILD)/d2d_top/3_place/d2d_top.def -j $(NUM_THREADS) --out $(CI_OUT)/early-d2d_top
+# the top is judged on its synthesized netlist, so CI needs no routed partition
+ci-early-top: d2d_top-synth
+	signoff run signoff/d2d_top.toml --early $(BUILD)/d2d_top/1_synth/d2d_top.v -j $(NUM_THREADS) --out $(CI_OUT)/early-d2d_top
 
 ci-floorplan: d2d_link-place
 	python3 scripts/check_floorplan.py
