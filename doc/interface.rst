@@ -219,6 +219,11 @@ Without contention, and with no flit in transmission:
      - first replayed beat on ``phy<n>_tx``
      - 8
      - 10
+   * - last beat on ``phy<n>_tx`` of a flit in transmission when a NAK
+       arrives
+     - first replayed beat on ``phy<n>_tx``
+     - at most 4
+     -
    * - beat 0 accepted on ``txl<n>``
      - that beat on ``phy<n>_tx``
      - 3
