@@ -32,10 +32,10 @@ ci-lock:
 	signoff lock
 
 ci-signoff-link:
-	signoff run signoff/d2d_link.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/signoff-d2d_link
+	signoff run signoff/d2d_link.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff-d2d_link
 
 ci-signoff-top:
-	signoff run signoff/d2d_top.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/signoff-d2d_top
+	signoff run signoff/d2d_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff-d2d_top
 
 ci-early-link: d2d_link-place
 	signoff run signoff/d2d_link.toml --early $(BUILD)/d2d_link/3_place/d2d_link.def -j $(NUM_THREADS) --out $(CI_OUT)/early-d2d_link
