@@ -81,9 +81,4 @@ module top_switch_pair (
     end
   end
 
-  // one link per stack in any cycle
-  for (genvar s = 0; s < 2; s++) begin : gen_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(present[0][s] && present[1][s]));
-  end
-
 endmodule

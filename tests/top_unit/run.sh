@@ -16,4 +16,12 @@ for mode in 0 1; do
   printf 'regs test_mode %s %s\n' "$mode" "$(grep BENCH "$out/regs_mode$mode.log" | tail -n 1)"
   grep -q 'BENCH PASS' "$out/regs_mode$mode.log" || status=1
 done
+# switch pair against a reference owner
+verilator --binary --timing -j "${BUILD_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module switch_pair_tb \
+  -Mdir "$out/switch" -o switch_pair_tb \
+  "$root/rtl/top/top_switch_pair.sv" "$root/tests/top_unit/switch_pair_tb.sv" > "$out/switch_build.log"
+"$out/switch/switch_pair_tb" > "$out/switch.log" 2>&1 || true
+printf 'switch pair %s\n' "$(grep BENCH "$out/switch.log" | tail -n 1)"
+grep -q 'BENCH PASS' "$out/switch.log" || status=1
+
 exit $status

@@ -103,6 +103,14 @@ module switch_pair_tb;
         end
       end
 
+      // one link per stack in any cycle
+      for (int s = 0; s < 2; s++) begin
+        if (dlv_valid[0] && dlv_valid[1] && dlv_stack[0] == s[0] && dlv_stack[1] == s[0]) begin
+          $display("both links present a beat on stack %0d at %0t", s, $time);
+          errors++;
+        end
+      end
+
       for (int s = 0; s < 2; s++) begin
         expect_valid[s] = 1'b0;
         for (int l = 0; l < 2; l++) begin
