@@ -128,3 +128,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after the floorplan, so the RTL holds the scan ports with its outputs tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "nothing in the partition reads test_mode, because its scan flops switch on scan_en alone. The port stays so that both levels carry the same mode pins"

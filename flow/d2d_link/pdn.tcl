@@ -11,7 +11,9 @@ set band [odb::dbObstruction_create $block [layer_named M6] 0 [dbu [expr {$die_h
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.188
+# Wide M5 straps, because the north band has no M6 and its cells draw their
+# supply along M5 from the last M6 strap. At 0.12 um the drop there was 1.3%.
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.768 -pitch 2.16 -offset 1.188
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

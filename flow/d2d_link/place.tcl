@@ -11,6 +11,10 @@ global_placement -timing_driven -density 0.6
 # scan chains by location
 source [file join $flow_dir scan.tcl]
 
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+buffer_bare_inputs
+
 # buffers, sizes and legal sites
 estimate_parasitics -placement
 repair_design

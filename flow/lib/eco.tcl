@@ -16,30 +16,6 @@ proc cell_places {} {
   return $places
 }
 
-# An input that switches must meet a buffer first, and those that meet
-# logic at once get one here.
-proc buffer_bare_inputs {} {
-  set buffer [lindex [masters_matching BUFx2_ASAP7_75t_R] 0]
-  foreach bterm [[stage_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-      continue
-    }
-    if {[$bterm getName] in {clk}} {
-      continue
-    }
-    set bare 0
-    foreach iterm [$net getITerms] {
-      if {![is_repeater [$iterm getInst]]} {
-        set bare 1
-      }
-    }
-    if {$bare} {
-      insert_buffer -buffer_cell [$buffer getName] -net [$net getName] -buffer_name port_buffer -net_name port_net
-    }
-  }
-}
-
 # One round on the sign-off parasitics: limits, setup, then hold. Nets of
 # new, resized or moved cells lose their wires and are routed again.
 proc eco_round {route_options} {

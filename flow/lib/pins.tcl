@@ -187,3 +187,27 @@ proc require_ports_placed {} {
     fail "[llength $loose] ports have no place: [lrange $loose 0 20]"
   }
 }
+
+# An input that switches must meet a buffer first. buffer_ports passes over
+# some (inputs under case analysis), so those that still meet logic get one.
+proc buffer_bare_inputs {} {
+  set buffer [lindex [masters_matching BUFx2_ASAP7_75t_R] 0]
+  foreach bterm [[stage_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    if {[$bterm getName] in {clk}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![is_repeater [$iterm getInst]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell [$buffer getName] -net [$net getName] -buffer_name port_buffer -net_name port_net
+    }
+  }
+}
