@@ -5,7 +5,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_signoff_parasitics $::env(PARASITICS_DIR)
 
+set strips [close_south_strip]
 set edits [eco_round {-bottom_routing_layer M2 -top_routing_layer M7}]
+foreach strip $strips {
+  odb::dbObstruction_destroy $strip
+}
 
 # ci checks
 check_macros

@@ -24,4 +24,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells d2d_link -voltage_domains CORE -halo 0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
+# The partitions leave their north band free of M6 for the switch buses.
+# Three pairs of the top's M6 straps would take about a fifth of its tracks
+# there and block the channel mouths at the pair middles, so an obstruction
+# along the band, channels included, keeps them out while the grid is drawn.
+set band_floor 0
+foreach box [$partition getObstructions] {
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    set band_floor [expr {max($band_floor, [$box yMax])}]
+  }
+}
+set band [odb::dbObstruction_create $block [layer_named M6] 0 $band_floor [dbu $die_width] [dbu $partition_height]]
 pdngen
+odb::dbObstruction_destroy $band

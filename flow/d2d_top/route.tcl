@@ -5,6 +5,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # global route
+set strips [close_south_strip]
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_brief $::env(STAGE_DIR)/global_route.txt
@@ -20,9 +21,14 @@ report_stage_brief $::env(STAGE_DIR)/global_route_repaired.txt
 
 # M8 and M9 carry the supply mesh alone
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter 64
+write_db $::env(STAGE_DIR)/$::env(DESIGN)_routed.odb
 
 # repair on extracted wires
 repair_routed_timing -rounds 2 -hold_margin 3 -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+
+foreach strip $strips {
+  odb::dbObstruction_destroy $strip
+}
 
 # fill
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -27,3 +27,21 @@ set north_channel [snap 12.0 [microns [$site getHeight]]]
 set die_width [expr {($partitions + 1) * $channel + $partitions * $partition_width}]
 set die_height [expr {$partition_height + $north_channel}]
 set halo 1.08
+
+# The partitions' abstracts leave a strip along the die's south edge open
+# below M5, and global routing took it as a detour around the pair middles,
+# which detailed routing could not close. Obstructions shut it while routing.
+proc close_south_strip {} {
+  set block [stage_block]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $::partition} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach layer {M2 M3 M4 M6} {
+      lappend strips [odb::dbObstruction_create $block [layer_named $layer] [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + [dbu 2.0]}]]
+    }
+  }
+  return $strips
+}
