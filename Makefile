@@ -209,3 +209,4 @@ FORCE:
 
 .PHONY: synth floorplan place final early ci-flow model bench checks clean d2d_link-eq d2d_link-views FORCE
 include ci.mk
+include signoff.mk

@@ -140,7 +140,8 @@ Floorplan
 ---------
 
 The partition is 176 um wide and 133 um high in its first outline (23,408
-um2). Its four macros take 4 x 16.72 x 84 = 5,618 um2, and the planned 5,100
+um2). As built it is 176.256 by 133.92 um (23,604 um2), a whole number of
+rows and tracks, and the die is 1,499.5 by 145.8 um (218,627 um2). Its four macros take 4 x 16.72 x 84 = 5,618 um2, and the planned 5,100
 um2 of cells fill the core with them to 46%. The height follows from the
 first synthesis while the width stays, because the die's width is a row of
 eight partitions.
@@ -219,3 +220,9 @@ or to any functional SRAM path. One March C- over 256 addresses is 10 x 256 =
 2,560 operations, and two backgrounds make 5,120. All 32 macros run in
 parallel, so a march takes about 5,200 cycles with the pipelines, against the
 limit of 20,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 28e71a9. The partition was signed off on that
+RTL, and a later change to it goes through an ECO on the frozen databases.

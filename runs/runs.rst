@@ -98,3 +98,30 @@ paths, causes and fixes.
      - 1 track
      -
      -
+   * - 06
+     - d2d_link
+     - whole sign-off, ports buffered, M5 widened
+     - +14.2 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 5,816 um2
+   * - 07
+     - d2d_link
+     - whole sign-off, SIGNOFF PASS
+     - +14.2 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 5,816 um2
+   * - 08
+     - d2d_top
+     - global route, band and strip closed
+     - +19.3 ps
+     - 0
+     - -0.5 ps
+     - 1 edge
+     - 130 to 150 (stopped)
+     -
