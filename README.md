@@ -18,10 +18,12 @@ and the egress band along the south edge.
 
 ## Targets and results
 
-Figures come from the runs of commit 36eece1, recorded in `runs/`. The
-design is **not signed off**: the partition's sign-off subset passes timing,
-the top is not yet routed, and the open items are listed below and in
-`signoff/pending`.
+Figures come from the runs of commit 28e71a9 (the RTL freeze) and its flow,
+recorded in `runs/`. The link partition `d2d_link` is **signed off**: a whole
+run of the sign-off command gave SIGNOFF PASS with 27 checks passed
+(runs/07). The top `d2d_top` is **not signed off**: its detailed route is not
+finished, so it has no GDS and no sign-off run, and the design as a whole is
+not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,31 +31,43 @@ the top is not yet routed, and the open items are listed below and in
 | throughput, PHY transmit | at least 576 GB/s | 576.00 GB/s | bench `test=workload` |
 | first half to fabric | at most 8 cycles | 5 cycles | bench `test=workload` |
 | NAK to first replayed beat | at most 10 cycles | 8 cycles | bench `test=errors` |
-| MBIST, all 32 macros (RTL) | at most 20,000 cycles | 5,130 cycles, fault flagged at its macro and address | bench `test=mbist`, `test=mbist_fault` |
-| partition setup at SS, routed | 0 ps | +27.0 ps (sign-off slack, func, mbist, capture) | runs/05 |
-| partition hold at FF, routed | 0 ps | +8.2 ps (sign-off slack) | runs/05 |
-| top setup at SS | 0 ps | +16.2 ps after the clock tree, -85.9 ps at global route | runs/05 |
-| cells, partition | 28,500 planned | 27,635 synthesized | runs/01 |
+| MBIST on all 32 macros, RTL | at most 20,000 cycles | 5,130, injected fault flagged | bench `test=mbist`, `test=mbist_fault` |
+| MBIST on all 32 macros, netlists | at most 20,000 cycles | 5,130, injected fault flagged | runs/09 |
+| partition setup at SS, all modes | 0 ps | +14.2 ps at sign-off | runs/07 |
+| partition hold at FF | 0 ps | +8.2 ps at sign-off | runs/07 |
+| partition IR drop | at most 0.8% (share of 2.5%) | 0.60%, estimate with 4 mW a macro | runs/07 |
+| top setup at SS | 0 ps | +19.3 ps at global route, not routed | runs/08 |
+| top hold at FF | 0 ps | -0.5 ps at global route, not routed | runs/08 |
+| cells, partition | 28,500 planned | 27,631 synthesized | runs/07 |
 | cells, top of its own | 16,500 planned | 20,443 synthesized | runs/01 |
-| partition utilization | 46% | 46.6% placed, 50.0% after clock tree and hold repair | runs/02, runs/05 |
+| partition utilization | 46% | 46.6% placed, 50.3% final | runs/02, runs/07 |
 | top channels | at most 12 um | 9.94 um between partitions, 11.88 um north | runs/03 |
-| SLVT share | at most 28% per level | partition 6.7%, top 4.2% (placed) | runs/05 |
-| scan chains | at most 1,200 flops, balanced within 10% | partition 8 x 831-832, top 7 x 886-887 (6.5% apart) | runs/02 |
-| static IR drop, partition | at most 0.8% | 1.39% (flow's estimate at placement, not sign-off) | runs/05 |
+| SLVT share | at most 28% per level | partition 5.4% final, top 4.2% placed | runs/09, runs/05 |
+| scan chains | at most 1,200 flops, within 10% | 64 x 831-832 and 7 x 886-887, 6.7% apart; shift passes on the partition | runs/09 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.2%; 96.7%, 90% | runs/07 |
 
 ## Closed and open
 
 Closed: the specification (doc/interface.rst), the plan (doc/plan.rst), the
-review table (doc/design_review.rst), both protocol models (`make model`,
-doc/models.rst), the reference model, the whole RTL, the top-level bench
-(ten runs, passing in the RTL simulator and in the four-state simulator),
-constraints for four modes at both levels, both levels placed at 888.888 ps,
-and the partition routed to GDS with its abstract and timing views.
+review table with the second reading's cases (doc/design_review.rst), both
+protocol models (`make model`, doc/models.rst), the reference model, the
+whole RTL (frozen at 28e71a9), the top-level bench (ten runs, passing in the
+RTL simulator and in the four-state simulator), constraints for four modes
+at both levels, and the link partition from RTL to a signed-off GDS with its
+abstract and timing views.
 
-Open: the top's detailed route and GDS, the whole sign-off run at both
-levels, the partition's IR drop against its 0.8% share, the ECO stages,
-the RTL freeze, and the netlist MBIST run. Each is listed with its cause in
-`signoff/pending` or in the run records.
+Open:
+
+- the top's detailed route, which stalls at 130 to 150 spacing markers at
+  the mouth of pair 1, and with it the top's GDS, its ECO, its whole
+  sign-off run, flat timing across both levels and the top's own scan and
+  reset checks (runs/08, `signoff/pending`);
+- the hold window on the abutted PHY pins, which closes at FF only with a
+  change in the partition's PHY paths or budgets (runs/08);
+- three mutants of the partition's draw that the bench does not catch yet
+  (`link_retry_ctrl.sv:223`, `link_rx_check.sv:127`, `link_retry_ctrl.sv:156`);
+  the bars are met, but each still needs a better test;
+- `make signoff` has not been run from a clean checkout.
 
 ## Building and testing
 
@@ -69,6 +83,7 @@ and the target installs it.
 | `make model` | both Murphi models, about 7 minutes |
 | `make bench` | the ten bench runs in Verilator |
 | `make final` | both levels to GDS |
+| `make signoff` | both levels rebuilt, the sign-off command at each, then the project's own checks |
 | `make early`, `make checks` | constraint and floorplan checks on the placed design |
 
 `build/` holds every result and is never committed. Tool-specific
