@@ -44,7 +44,7 @@ not signed off.
 | top channels | at most 12 um | 9.94 um between partitions, 11.88 um north | runs/03 |
 | SLVT share | at most 28% per level | partition 5.4% final, top 4.2% placed | runs/09, runs/05 |
 | scan chains | at most 1,200 flops, within 10% | 64 x 831-832 and 7 x 886-887, 6.7% apart; shift passes on the partition | runs/09 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.2%; 96.7%, 90% | runs/07 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.2%; 100% and 95% of the partition's draw | runs/07, runs/10 |
 
 ## Closed and open
 
@@ -64,9 +64,9 @@ Open:
   reset checks (runs/08, `signoff/pending`);
 - the hold window on the abutted PHY pins, which closes at FF only with a
   change in the partition's PHY paths or budgets (runs/08);
-- three mutants of the partition's draw that the bench does not catch yet
-  (`link_retry_ctrl.sv:223`, `link_rx_check.sv:127`, `link_retry_ctrl.sv:156`);
-  the bars are met, but each still needs a better test;
+- one mutant of the partition's draw survives: the macros' enable stuck
+  high (`link_retry_ctrl.sv:156`), which adds reads in idle cycles and
+  changes no port, only power, so no bench check can see it;
 - `make signoff` has not been run from a clean checkout.
 
 ## Building and testing
