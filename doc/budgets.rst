@@ -6,7 +6,7 @@ the time that lies outside the level, counted from the mean clock arrival at
 the level's own registers, and every minimum delay is 0. The top's budgets
 on ``phy*``, ``txl*``, ``fab*``, ``rdret*`` and ``s_axi_*`` are those of the
 specification. The partition's budgets follow from them and from the top's
-wiring in the floorplan of doc/plan.rst.
+wiring in the floorplan of the plan (Floorplan).
 
 Top-level delays
 ----------------

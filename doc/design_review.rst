@@ -154,7 +154,7 @@ by its file under ``runs/``.
 Protocol models
 ---------------
 
-The two Murphi models (doc/models.rst) were run on the specified protocol
+The two Murphi models (Protocol models) were run on the specified protocol
 and on variants that drop one of its rules. Every specified configuration
 passed, and each variant gave the counterexample below, which the bench
 repeats.

@@ -10,7 +10,7 @@ for its transmit direction from a 64-flit retry buffer in four SRAM macros.
 The top pairs neighbouring links in a delivery switch with two 512-bit fabric
 ports per pair, and holds the AXI4-Lite register block and the MBIST
 sequencer. The behaviour at the ports and registers is specified in the
-interface specification (doc/interface.rst), which this plan does not repeat.
+interface specification, which this plan does not repeat.
 
 Levels
 ------

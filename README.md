@@ -19,9 +19,10 @@ and the egress band along the south edge.
 ## Targets and results
 
 Figures come from the runs of commit 28e71a9 (the RTL freeze) and its flow,
-recorded in `runs/`. The link partition `d2d_link` is **signed off**: a whole
+recorded in the run records in `runs/`, which the table names by title.
+The documents are in `doc/`. The link partition `d2d_link` is **signed off**: a whole
 run of the sign-off command gave SIGNOFF PASS with 27 checks passed
-(runs/07). The top `d2d_top` is **not signed off**: its detailed route is not
+("Partition signed off"). The top `d2d_top` is **not signed off**: its detailed route is not
 finished, so it has no GDS and no sign-off run, and the design as a whole is
 not signed off.
 
@@ -32,25 +33,25 @@ not signed off.
 | first half to fabric | at most 8 cycles | 5 cycles | bench `test=workload` |
 | NAK to first replayed beat | at most 10 cycles | 8 cycles | bench `test=errors` |
 | MBIST on all 32 macros, RTL | at most 20,000 cycles | 5,130, injected fault flagged | bench `test=mbist`, `test=mbist_fault` |
-| MBIST on all 32 macros, netlists | at most 20,000 cycles | 5,130, injected fault flagged | runs/09 |
-| partition setup at SS, all modes | 0 ps | +14.2 ps at sign-off | runs/07 |
-| partition hold at FF | 0 ps | +8.2 ps at sign-off | runs/07 |
-| partition IR drop | at most 0.8% (share of 2.5%) | 0.60%, estimate with 4 mW a macro | runs/07 |
-| top setup at SS | 0 ps | +19.3 ps at global route, not routed | runs/08 |
-| top hold at FF | 0 ps | -0.5 ps at global route, not routed | runs/08 |
-| cells, partition | 28,500 planned | 27,631 synthesized | runs/07 |
-| cells, top of its own | 16,500 planned | 20,443 synthesized | runs/01 |
-| partition utilization | 46% | 46.6% placed, 50.3% final | runs/02, runs/07 |
-| top channels | at most 12 um | 9.94 um between partitions, 11.88 um north | runs/03 |
-| SLVT share | at most 28% per level | partition 5.4% final, top 4.2% placed | runs/09, runs/05 |
-| scan chains | at most 1,200 flops, within 10% | 64 x 831-832 and 7 x 886-887, 6.7% apart; shift passes on the partition | runs/09 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.2%; 100% and 95% of the partition's draw | runs/07, runs/10 |
+| MBIST on all 32 macros, netlists | at most 20,000 cycles | 5,130, injected fault flagged | "Project checks on the netlists" |
+| partition setup at SS, all modes | 0 ps | +14.2 ps at sign-off | "Partition signed off" |
+| partition hold at FF | 0 ps | +8.2 ps at sign-off | "Partition signed off" |
+| partition IR drop | at most 0.8% (share of 2.5%) | 0.60%, estimate with 4 mW a macro | "Partition signed off" |
+| top setup at SS | 0 ps | +19.3 ps at global route, not routed | "Top detailed route" |
+| top hold at FF | 0 ps | -0.5 ps at global route, not routed | "Top detailed route" |
+| cells, partition | 28,500 planned | 27,631 synthesized | "Partition signed off" |
+| cells, top of its own | 16,500 planned | 20,443 synthesized | "First synthesis" |
+| partition utilization | 46% | 46.6% placed, 50.3% final | "Partition placement", "Partition signed off" |
+| top channels | at most 12 um | 9.94 um between partitions, 11.88 um north | "Top placement" |
+| SLVT share | at most 28% per level | partition 5.4% final, top 4.2% placed | "Project checks on the netlists", "First back-end pass" |
+| scan chains | at most 1,200 flops, within 10% | 64 x 831-832 and 7 x 886-887, 6.7% apart; shift passes on the partition | "Project checks on the netlists" |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.2%; 100% and 95% of the partition's draw | "Partition signed off", "Surviving mutants" |
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst), the plan (doc/plan.rst), the
-review table with the second reading's cases (doc/design_review.rst), both
-protocol models (`make model`, doc/models.rst), the reference model, the
+Closed: the interface specification, the plan, the design review with the
+second reading's cases, both protocol models (`make model`), the reference
+model, the
 whole RTL (frozen at 28e71a9), the top-level bench (ten runs, passing in the
 RTL simulator and in the four-state simulator), constraints for four modes
 at both levels, and the link partition from RTL to a signed-off GDS with its
@@ -61,9 +62,9 @@ Open:
 - the top's detailed route, which stalls at 130 to 150 spacing markers at
   the mouth of pair 1, and with it the top's GDS, its ECO, its whole
   sign-off run, flat timing across both levels and the top's own scan and
-  reset checks (runs/08, `signoff/pending`);
+  reset checks ("Top detailed route", `signoff/pending`);
 - the hold window on the abutted PHY pins, which closes at FF only with a
-  change in the partition's PHY paths or budgets (runs/08);
+  change in the partition's PHY paths or budgets ("Top detailed route");
 - one mutant of the partition's draw survives: the macros' enable stuck
   high (`link_retry_ctrl.sv:156`), which adds reads in idle cycles and
   changes no port, only power, so no bench check can see it;
@@ -72,7 +73,7 @@ Open:
 ## Building and testing
 
 The project needs the machine's installed tools: the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
+simulation and equivalence tools named in the tools README, OpenROAD,
 Verilator, KLayout, Python 3 with pytest, and the `signoff` command, which
 is the project's sign-off. Debian's `rumur` is needed for `make model` only,
 and the target installs it.
