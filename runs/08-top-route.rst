@@ -57,3 +57,59 @@ clock does: ``u_link*`` to ``phy*_tx_data`` holds at -13 to -16 ps, and a
 buffer ahead of each partition clock pin moved the miss to ``phy*_rx`` at
 -4.4 ps. The two slacks sum to about -0.5 ps, so the fix belongs in the
 partition's PHY paths or their budgets, not in the top.
+
+Second attempt
+--------------
+
+The remaining markers were traced. Of 141 in the best run, 49 sit at the
+mouth of pair 1, just inside ``u_link3`` on the lowest rows of its north
+band (x 574.6 to 576.8 um, y 112.9 to 116.3 um), where the band's M6
+obstruction ends. Of the 187 nets on M6 there, 91 run from pair 1's switch
+cells in the side channel and 44 from north-channel cells west of x 568 to
+``u_link3``'s ``dlv_data[110..240]`` pins at x 584 to 600: link 3's
+delivery traffic turns into the band at its floor. About 73 markers lie on
+the partitions' ``rdret`` pins, in the 0.5 um M6 strip of the abstract that
+covers them, at the same heights in every partition, and about 19 follow
+narrow gaps in the abstract's lower-metal obstructions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change, judged at global route
+     - tightest edge
+     - overflowed edges
+     - setup SS / hold FF after repair
+     - hold buffers at clock tree
+   * - none (rerun)
+     - 137% at the mouth
+     - 0
+     - +25.5 / -2.7 ps
+     - 5,770
+   * - soft blockage at the top of the pair side channels
+     - 138% at the mouth
+     - 2
+     - -11.2 / +1.0 ps
+     - 8,219
+   * - hard blockage below the band, every pair
+     - 156% at x 1004
+     - 21, route failed
+     -
+     - 3,272
+   * - hard blockage below the band, pair 1 only
+     - 138% at the mouth
+     - 0
+     - +28.9 / -2.0 ps
+     - 4,633
+
+No placement change took the tightest edge below about 137%; it stays at
+the mouth or moves to the same spot at pair 2. The larger factor is hold
+repair: from one placement to the next the tree put the top's registers at
+a mean of 671 to 781 ps, and repair added 897 to 8,219 buffers, almost all
+in the north channel over the pair middles. The last detailed route began
+at 105,686 markers and was stopped at about 2,500 after 19 minutes. All
+these changes were taken back.
+
+Next: fix the top's clock arrival so hold repair stays near 900 buffers,
+move link 3's and link 4's delivery logic east of the channel mouth, and
+clear the ``rdret`` pin strips and obstruction gaps in the partition's
+abstract.
