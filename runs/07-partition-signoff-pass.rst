@@ -3,7 +3,10 @@ Partition signed off
 
 With the switch's start-state assertion moved to its unit bench and the
 pending rows removed, a whole run of the sign-off command on ``d2d_link``
-(commit ba7edab, 26 minutes on 8 cores) gave::
+(commit ba7edab, 26 minutes on 8 cores) gave the result below. After the
+bench gained the checks of the mutant record, the whole run was repeated on
+commit f3f20f8 (25 minutes on 12 cores) with the same verdict and the same
+figures::
 
     SIGNOFF PASS d2d_link: 27 passed; not applicable: frozen, antenna,
     rebuilt, levels, goals, faults, record
@@ -36,5 +39,5 @@ report's check lines are in ``excerpts/d2d_link-signoff.txt``.
      - 20 of 20 from random and all-ones starts
 
 Not checked here: the partition's figures inside the top (flat timing
-across both levels), and the three mutants that survived this draw, which
-are listed in the README until the bench catches them.
+across both levels). One mutant of this draw survives, the macros' enable
+stuck high, which no port shows (Surviving mutants).

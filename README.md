@@ -18,10 +18,10 @@ and the egress band along the south edge.
 
 ## Targets and results
 
-Figures come from the runs of commit 28e71a9 (the RTL freeze) and its flow,
+Figures come from the runs of commit f3f20f8 (RTL frozen at 28e71a9),
 recorded in the run records in `runs/`, which the table names by title.
 The documents are in `doc/`. The link partition `d2d_link` is **signed off**: a whole
-run of the sign-off command gave SIGNOFF PASS with 27 checks passed
+run of the sign-off command on commit f3f20f8 gave SIGNOFF PASS with 27 checks passed
 ("Partition signed off"). The top `d2d_top` is **not signed off**: its detailed route is not
 finished, so it has no GDS and no sign-off run, and the design as a whole is
 not signed off.
