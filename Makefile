@@ -15,7 +15,8 @@ TYPICAL_LIBS = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7
 # the date pattern takes it once.
 FAST_LIBS = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavour)_FF_nldm_2[12]*.lib*))) $(MACRO_LIB)
 
-KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_LEFS = $(TECH_LEF) $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # Flops with no scan twin stay out, and so do the weakest sizes.
@@ -162,7 +163,9 @@ PARTITION_VIEWS = $(foreach corner,ss tt ff,$(BUILD)/d2d_link/6_final/d2d_link_$
 d2d_link-views: $(PARTITION_VIEWS)
 
 $(BUILD)/d2d_link/3_place/d2d_link.noscan.v $(BUILD)/d2d_link/scan_map.tsv: $(BUILD)/d2d_link/3_place/d2d_link.odb
-$(BUILD)/d2d_link/6_final/d2d_link.lef: $(BUILD)/d2d_link/6_final/d2d_link.gds
+# The abstract with its pin strips opened, from the routed DEF.
+$(BUILD)/d2d_link/6_final/d2d_link.lef: $(BUILD)/d2d_link/6_final/d2d_link.gds flow/lib/abstract.py
+	$(call run_logged,python3 flow/lib/abstract.py --lef $(@D)/merged/d2d_link.lef --def $(@D)/d2d_link.def --tech-lef $(TECH_LEF) --out $@,$(@D)/abstract.log)
 
 $(BUILD)/d2d_top/2_floorplan/inputs.sum: $(PARTITION_VIEWS)
 $(BUILD)/d2d_top/3_place/inputs.sum: $(PARTITION_VIEWS) $(BUILD)/d2d_link/scan_map.tsv

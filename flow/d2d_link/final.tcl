@@ -13,6 +13,7 @@ foreach corner $::env(CORNERS) {
 
 save_stage $::env(DESIGN)
 
-# abstract for the top
-write_abstract_lef $::env(STAGE_DIR)/$::env(DESIGN).lef
-check_band_free $::env(STAGE_DIR)/$::env(DESIGN).lef M6 [expr {$die_height - $north_band}]
+# abstract for the top, whose pin strips flow/lib/abstract.py then opens
+file mkdir $::env(STAGE_DIR)/merged
+write_abstract_lef $::env(STAGE_DIR)/merged/$::env(DESIGN).lef
+check_band_free $::env(STAGE_DIR)/merged/$::env(DESIGN).lef M6 [expr {$die_height - $north_band}]
