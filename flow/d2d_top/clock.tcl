@@ -18,10 +18,12 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup, then hold at both corners
+# Setup here, hold at global route: the tree's wires, estimated here at
+# M5's resistance, move the partitions' clock pins by up to 20 ps against
+# the top's registers once they are routed, and hold cells placed here on
+# the estimate were half of them wasted there (run record "Top route to
+# GDS").
 repair_timing -setup -skip_pin_swap
-set buffers_before [dict get [count_cells] buffers]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50 -skip_pin_swap
 detailed_placement
 estimate_parasitics -placement
 
@@ -33,9 +35,6 @@ check_constrained $::env(STAGE_DIR)/check_setup.rpt
 check_buffered scan_en 16
 
 report_stage $::env(STAGE_DIR)
-set summary [open $::env(STAGE_DIR)/summary.txt a]
-puts $summary "hold buffers [expr {[dict get [count_cells] buffers] - $buffers_before}]"
-close $summary
 foreach corner $::env(CORNERS) {
   report_clock_skew -include_internal_latency -corner $corner > $::env(STAGE_DIR)/clock_skew_$corner.rpt
   report_clock_latency -include_internal_latency -corner $corner > $::env(STAGE_DIR)/clock_latency_$corner.rpt

@@ -78,7 +78,30 @@ while {[llength [free_tracks M5 north [expr {$middle - $reach}] [expr {$middle +
 }
 place_port_row $top_ports M5 north [expr {$middle - $reach}] [expr {$middle + $reach}]
 
-# interleaved fabric ports
+# Interleaved fabric ports. The row of a pair is centred between the two
+# links' delivery pins, which the partition has on the west of its north
+# edge, so the switch between them lies over the even link and not in the
+# mouth of the side channel, where the delivery buses of both links meet the
+# channel's own traffic. It is twice as long as the ports need tracks for, so
+# that the switch's output registers and their hold cells spread along the
+# north channel.
+proc delivery_pin_x {n} {
+  set sum 0.0
+  set count 0
+  set inst [[stage_block] findInst u_link$n]
+  foreach iterm [$inst getITerms] {
+    if {[string match dlv_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    fail "u_link$n has no delivery pins"
+  }
+  return [microns [expr {round($sum / $count)}]]
+}
+
 for {set pair 0} {$pair < $partitions / 2} {incr pair} {
   set even [ports_matching "fab[expr {2 * $pair}]_*"]
   set odd [ports_matching "fab[expr {2 * $pair + 1}]_*"]
@@ -86,9 +109,9 @@ for {set pair 0} {$pair < $partitions / 2} {incr pair} {
   foreach a $even b $odd {
     lappend woven $a $b
   }
-  set middle [expr {$channel / 2 + ($pair * 2 + 1) * ($partition_width + $channel)}]
+  set middle [expr {([delivery_pin_x [expr {2 * $pair}]] + [delivery_pin_x [expr {2 * $pair + 1}]]) / 2}]
   set reach 40.0
-  while {[llength [free_tracks M5 north [expr {$middle - $reach}] [expr {$middle + $reach}]]] < 1.5 * [llength $woven]} {
+  while {[llength [free_tracks M5 north [expr {$middle - $reach}] [expr {$middle + $reach}]]] < 3.0 * [llength $woven]} {
     set reach [expr {$reach + 5.0}]
   }
   place_port_row $woven M5 north [expr {$middle - $reach}] [expr {$middle + $reach}]

@@ -45,3 +45,9 @@ proc close_south_strip {} {
   }
   return $strips
 }
+
+# Detailed routing is held to this wall time, and the stage goes on with up
+# to this many router markers, counted in routing.txt, so that the layout
+# reaches sign-off, which judges what is left.
+set route_seconds 2700
+set router_markers_allowed 300

@@ -83,7 +83,9 @@ proc check_buffered {port most} {
   }
 }
 
-proc check_routed {folder} {
+# Router markers beyond the number allowed, or any wiring fault, fail the
+# stage; the markers are written down either way.
+proc check_routed {folder {markers_allowed 0}} {
   detailed_route -check_only -output_drc $folder/drc.rpt
   set input [open $folder/drc.rpt]
   set markers [regexp -all {violation type} [read $input]]
@@ -93,7 +95,7 @@ proc check_routed {folder} {
   puts $report "router markers $markers"
   puts $report "wiring faults $faults"
   close $report
-  if {$markers > 0 || $faults > 0} {
+  if {$markers > $markers_allowed || $faults > 0} {
     fail "$markers router markers and $faults wiring faults, in $folder/drc.rpt"
   }
 }

@@ -79,6 +79,15 @@ proc read_constraints {path} {
   }
 }
 
+# The kit's delay cells (HB*xp67) are barred with the other weak sizes, but
+# a hold repair with them takes about half the cells and area that buffers
+# take, which matters in the top's channels.
+proc allow_delay_cells {} {
+  foreach cell [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*] {
+    unset_dont_use $cell
+  }
+}
+
 proc set_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
