@@ -112,7 +112,7 @@ $(BUILD)/$(1)/6_final/$(1).gds: $(BUILD)/$(1)/6_final/inputs.sum
 	@rm -f $$@
 	$$(call run_logged,$$($(1)_CORNER_ENV) STAGE_INPUT=$(BUILD)/$(1)/5_route/$(1).odb STAGE_DIR=$$(@D) $$(LAYOUT) flow/$(1)/final.tcl,$$(@D)/final.log)
 	@cat $$(@D)/summary.txt
-	$$(call run_logged,klayout -zz -r flow/lib/stream.py -rd design=$(1) -rd def_file=$$(@D)/$(1).def -rd gds_file=$$@ -rd lefs="$$(KIT_LEFS) $$($(1)_MACRO_LEFS)" -rd cell_gds="$$($(1)_GDS)" -rd layer_map=$$(PLATFORM_DIR)/KLayout/asap7.lyt,$$(@D)/stream.log)
+	$$(call run_logged,klayout -zz -r flow/lib/stream.py -rd design=$(1) -rd def_file=$$(@D)/$(1).def -rd gds_file=$$@ -rd lefs="$$(abspath $$(KIT_LEFS) $$($(1)_MACRO_LEFS))" -rd cell_gds="$$($(1)_GDS)" -rd layer_map=$$(PLATFORM_DIR)/KLayout/asap7.lyt,$$(@D)/stream.log)
 	$$(call run_logged,QT_QPA_PLATFORM=offscreen DEF_FILE=$$(@D)/$(1).def IMAGE_FILE=$$(@D)/$(1).png MACRO_LEFS="$$($(1)_MACRO_LEFS)" openroad -threads $$(NUM_THREADS) -no_splash -exit flow/lib/picture.tcl,$$(@D)/picture.log)
 
 # repairs on the sign-off parasitics
