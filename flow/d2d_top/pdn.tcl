@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partition supply pins
-define_pdn_grid -name partitions -macro -cells d2d_link -voltage_domains CORE -halo 0
+define_pdn_grid -name partitions -macro -cells d2d_link -voltage_domains CORE -halo 0.4
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # The partitions leave their north band free of M6 for the switch buses.
