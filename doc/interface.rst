@@ -379,8 +379,9 @@ Registers
 ---------
 
 The AXI4-Lite slave accepts one write (address and data together) and one
-read at a time. Responses are OKAY. Unmapped addresses read 0 and ignore
-writes. Byte strobes apply to read-write fields. When a write and a read of
+read at a time. Responses are OKAY. Registers are 32-bit words at addresses
+that are multiples of 4, and address bits 1 and 0 are not decoded. Unmapped
+addresses read 0 and ignore writes. Byte strobes apply to read-write fields. When a write and a read of
 one register are accepted in the same ``clk_axi`` cycle, the read returns the
 value from before the write. A read returns the fields as they stand in the
 ``clk_axi`` cycle after its address was accepted, and ``rvalid`` rises three
@@ -496,8 +497,12 @@ Test
      - 0
      - 888.888 ps
 
-With ``test_mode`` high the ``clk_axi`` gate is held open and the AXI side
-runs on every ``clk`` edge.
+With ``scan_en`` high the ``clk_axi`` gate is held open, so the AXI side
+shifts on every ``clk`` edge. In capture, with ``scan_en`` low, the gate
+follows ``clk_axi_en`` as in functional use, and the tester drives
+``clk_axi_en`` high in every second cycle, so the AXI side is captured at its
+own rate (run record "Top route to GDS": with the gate held open by
+``test_mode`` the register block missed setup by 171 ps at the ``clk`` rate).
 
 MBIST
 ~~~~~

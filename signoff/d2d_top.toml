@@ -1,12 +1,18 @@
 include = "signoff/d2d_top.limits.toml"
 design = "designs/d2d_top.json"
 
+# The top is signed off after its ECO stage on sign-off's own parasitics;
+# the timing run that feeds the ECO reads the final stage (-D stage=6_final).
+[vars]
+stage = "7_eco"
+
 [files]
 synth = "build/d2d_top/1_synth/d2d_top.v"
-def = "build/d2d_top/6_final/d2d_top.def"
-gds = "build/d2d_top/6_final/d2d_top.gds"
+def = "build/d2d_top/$stage/d2d_top.def"
+gds = "build/d2d_top/$stage/d2d_top.gds"
 
-# test_mode holds the register clock gate open in the test modes, so clk_axi runs at the clk rate there
+# scan_en holds the register clock gate open in shift, so clk_axi runs at the clk rate there;
+# in capture the gate follows clk_axi_en as in functional use
 [[timing.clock]]
 name = "clk_axi"
 modes = ["shift"]
@@ -16,7 +22,7 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = "clk_axi"
 modes = ["capture"]
-period_ns = 0.888888
+period_ns = 1.777776
 uncertainty_ns = [0.008, 0.027]
 
 # drivers and loads beside the locked budgets, and the budgets of the test modes and the other ports
@@ -81,8 +87,8 @@ output_ns = [0.0, 0.960]
 [[timing.port]]
 name = "s_axi_*"
 modes = ["capture"]
-input_ns = [0.0, 0.480]
-output_ns = [0.0, 0.480]
+input_ns = [0.0, 0.960]
+output_ns = [0.0, 0.960]
 
 [[timing.port]]
 name = "axi_rst_n"
@@ -93,7 +99,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "axi_rst_n"
 modes = ["capture"]
-input_ns = [0.0, 0.480]
+input_ns = [0.0, 0.960]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -168,3 +174,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after the floorplan, so the RTL holds the scan ports with its outputs tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "every register access completes with an OKAY response, as the specification's register interface states; unmapped addresses read 0 and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words at word-aligned addresses, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[71]"]
+reason = "the top's eight scan port pairs serve as many chains as the balance rule needs, which is seven (ports 64 to 70); the eighth pair stays in the ports for a later chain, its output tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[71]"]
+reason = "the top's eight scan port pairs serve as many chains as the balance rule needs, which is seven (ports 64 to 70); the eighth scan input is not stitched"

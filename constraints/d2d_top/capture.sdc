@@ -2,8 +2,10 @@ create_clock -name clk -period 888.888 [get_ports clk]
 
 set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ u_clocks*" *]
 
-# test_mode holds the register block's clock gate open, so clk_axi is clk.
-create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 1 [get_pins -of_objects $axi_gate -filter "direction == output"]
+# With scan_en low the register block's clock gate follows clk_axi_en as in
+# functional use, high in every second cycle, so clk_axi is timed as clk
+# divided by two here too.
+create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 [get_pins -of_objects $axi_gate -filter "direction == output"]
 
 # at-speed capture, functional paths into every flop
 set_case_analysis 1 [get_ports test_mode]
@@ -12,6 +14,6 @@ set_case_analysis 0 [get_ports mbist_mode]
 
 set scan_delay 200
 
-# The AXI ports keep the share of the cycle they have in functional use.
-set axi_delay 480
+# The AXI ports keep their functional budgets.
+set axi_delay 960
 source [file join [file dirname [info script]] common.sdc]

@@ -2,7 +2,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 
 set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ u_clocks*" *]
 
-# test_mode holds the register block's clock gate open, so clk_axi is clk.
+# scan_en holds the register block's clock gate open, so clk_axi is clk.
 create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 1 [get_pins -of_objects $axi_gate -filter "direction == output"]
 
 # scan shift from the tester, every flop takes its scan input

@@ -159,7 +159,7 @@ module d2d_top (
   top_clocks u_clocks (
     .clk          (clk),
     .clk_axi_en   (clk_axi_en),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .clk_axi      (clk_axi),
     .rst_n_middle (rst_n_middle),

@@ -1,18 +1,20 @@
 module top_clocks (
   input  logic       clk,
   input  logic       clk_axi_en,
-  input  logic       test_mode,
+  input  logic       scan_en,
   input  logic       rst_n,
   output logic       clk_axi,
   output logic       rst_n_middle,
   output logic [3:0] rst_n_pair
 );
 
-  // register clock gate
+  // Register clock gate. scan_en opens it for shifting; in capture it follows
+  // clk_axi_en as in functional use, so the register block is captured at its
+  // own rate, half the clk rate.
   clock_gate u_axi_gate (
     .clk         (clk),
     .enable      (clk_axi_en),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_axi)
   );
 

@@ -4,7 +4,7 @@ module regs_tb;
 
   logic clk = 1'b0;
   logic clk_axi_en = 1'b0;
-  logic test_mode;
+  logic scan_en;
   logic rst_n = 1'b0;
   logic axi_rst_n = 1'b0;
 
@@ -12,7 +12,7 @@ module regs_tb;
 
   // register clock enable, high in every second cycle, changed while clk is low
   always @(negedge clk) begin
-    clk_axi_en <= !test_mode && !clk_axi_en;
+    clk_axi_en <= !scan_en && !clk_axi_en;
   end
 
   logic        clk_axi;
@@ -62,7 +62,7 @@ module regs_tb;
   top_clocks u_clocks (
     .clk          (clk),
     .clk_axi_en   (clk_axi_en),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .clk_axi      (clk_axi),
     .rst_n_middle (rst_n_middle),
@@ -259,10 +259,10 @@ module regs_tb;
     logic [31:0] data;
     int ready_during_reset;
 
-    if (!$value$plusargs("test_mode=%d", test_mode)) begin
-      test_mode = 1'b0;
+    if (!$value$plusargs("scan_en=%d", scan_en)) begin
+      scan_en = 1'b0;
     end
-    $display("test_mode %0d", test_mode);
+    $display("scan_en %0d", scan_en);
 
     repeat (20) @(posedge clk);
     #0.1;

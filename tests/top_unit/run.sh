@@ -9,11 +9,11 @@ verilator --binary --timing -j "${BUILD_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-s
   "$root/rtl/top/top_clocks.sv" "$root/rtl/top/top_regs.sv" "$root/rtl/top/top_events.sv" \
   "$root/tests/top_unit/regs_tb.sv" > "$out/regs_build.log"
 
-# the register clock divided by two, then held open as in capture
+# the register clock divided by two, then held open by scan_en as in shift
 status=0
 for mode in 0 1; do
-  "$out/regs/regs_tb" +test_mode=$mode > "$out/regs_mode$mode.log" 2>&1 || true
-  printf 'regs test_mode %s %s\n' "$mode" "$(grep BENCH "$out/regs_mode$mode.log" | tail -n 1)"
+  "$out/regs/regs_tb" +scan_en=$mode > "$out/regs_mode$mode.log" 2>&1 || true
+  printf 'regs scan_en %s %s\n' "$mode" "$(grep BENCH "$out/regs_mode$mode.log" | tail -n 1)"
   grep -q 'BENCH PASS' "$out/regs_mode$mode.log" || status=1
 done
 # switch pair against a reference owner
