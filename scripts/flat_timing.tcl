@@ -39,6 +39,12 @@ if {$::env(FLAT_TOP_SPEF) eq ""} {
   }
 }
 
+# Routed netlists hold the clock trees: the constraints then count port
+# budgets from the registers' mean arrival, as sign-off does, and need to
+# know that the tree is built before they are read.
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  set ::clock_tree_built 1
+}
 if {[catch {read_sdc [need $::env(FLAT_SDC)]} message]} {
   stop "read_sdc $::env(FLAT_SDC): $message"
 }
