@@ -76,6 +76,12 @@ def strip_box(side, depth, width, height):
     }[side]
 
 
+def microns(value):
+    """A coordinate as the LEF writes it, to the nanometre and a tenth."""
+    text = "%.4f" % value
+    return text.rstrip("0").rstrip(".") if "." in text else text
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -130,7 +136,7 @@ def def_shapes(path, layers, widths, vias):
             for routed in re.finditer(
                 r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)\s+(\d+\s+)?(?:\+\s*SHAPE\s+\w+\s+)?"
                 r"((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)"
-                r"(RECT\s*\(\s*[-\d]+\s+[-\d]+\s+[-\d]+\s+[-\d]+\s*\)|\w+)?",
+                r"(RECT\s*\(\s*[-\d]+\s+[-\d]+\s+[-\d]+\s+[-\d]+\s*\)|(?!NEW\b)\w+)?",
                 statement,
             ):
                 layer, width, points, tail = routed.groups()
@@ -157,7 +163,7 @@ def def_shapes(path, layers, widths, vias):
                     x, y = coords[-1]
                     for via_layer in def_vias[tail] & set(layers):
                         shapes.append((net, via_layer, (x - 0.1, y - 0.1, x + 0.1, y + 0.1)))
-                elif tail and tail != "NEW":
+                elif tail:
                     fail(f"unknown via {tail} on net {net}")
                 if layer not in layers or len(coords) < 2:
                     continue
@@ -227,7 +233,7 @@ def main():
             if pieces != [r]:
                 removed += 1
             for p in pieces:
-                lines.append("     RECT  %.4g %.4g %.4g %.4g ;\n" % p)
+                lines.append("     RECT  %s ;\n" % " ".join(microns(v) for v in p))
                 kept += 1
         extra = []
         for (strip_layer, side), depth in strips.items():
@@ -243,7 +249,7 @@ def main():
                     continue
                 extra.append(part)
         for r in sorted(set(extra)):
-            lines.append("     RECT  %.4g %.4g %.4g %.4g ;\n" % r)
+            lines.append("     RECT  %s ;\n" % " ".join(microns(v) for v in r))
             added += 1
         out_blocks.append(header + "".join(lines))
     new_text = text.replace(obs.group(0), "  OBS\n" + "".join(out_blocks) + "  END\n", 1)
