@@ -3,15 +3,19 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails and straps in the channels, M7 over the row, and an M8
-# and M9 mesh whose straps sit under the power bumps on a 50 um pitch.
+# Core grid: rails and straps in the channels, M7 over the row, M9 straps
+# under the power bumps on a 50 um pitch, and M8 straps every 12.5 um, so that
+# both supplies have a strap over the 12 um north channel. At a 50 um pitch
+# the ground's nearest M8 strap lay 25 um below that channel, and the first
+# whole sign-off run read 2.8% of drop on VSS there (run record "Top route to
+# GDS").
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.696 -pitch 4.32 -offset 1.188
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.544 -pitch 8.64 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.776 -pitch 10.64 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 10.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -46,6 +46,10 @@ source [file join $flow_dir scan.tcl]
 # partition and back.
 set_dont_touch [get_nets -of_objects [get_ports phy*]]
 
+# every other port that switches meets a buffer first
+buffer_bare_inputs
+buffer_bare_outputs
+
 # buffers, sizes and legal sites
 estimate_parasitics -placement
 repair_design
