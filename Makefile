@@ -43,6 +43,9 @@ d2d_top_LIBS = $(SLOW_LIBS) $(BUILD)/d2d_link/6_final/d2d_link_ss.lib
 d2d_top_FAST_LIBS = $(FAST_LIBS) $(BUILD)/d2d_link/6_final/d2d_link_ff.lib
 d2d_top_TYPICAL_LIBS = $(TYPICAL_LIBS) $(BUILD)/d2d_link/6_final/d2d_link_tt.lib
 d2d_top_GDS = $(CELL_GDS) $(BUILD)/d2d_link/6_final/d2d_link.gds
+# The top is signed off after its ECO stage; its timing run for the ECO
+# reads the final stage.
+d2d_top_FINAL_VARS = -D stage=6_final
 
 FLOW_LIBRARY = $(filter-out flow/lib/eco.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
@@ -115,14 +118,22 @@ $(BUILD)/$(1)/6_final/$(1).gds: $(BUILD)/$(1)/6_final/inputs.sum
 	$$(call run_logged,klayout -zz -r flow/lib/stream.py -rd design=$(1) -rd def_file=$$(@D)/$(1).def -rd gds_file=$$@ -rd lefs="$$(abspath $$(KIT_LEFS) $$($(1)_MACRO_LEFS))" -rd cell_gds="$$($(1)_GDS)" -rd layer_map=$$(PLATFORM_DIR)/KLayout/asap7.lyt,$$(@D)/stream.log)
 	$$(call run_logged,QT_QPA_PLATFORM=offscreen DEF_FILE=$$(@D)/$(1).def IMAGE_FILE=$$(@D)/$(1).png MACRO_LEFS="$$($(1)_MACRO_LEFS)" openroad -threads $$(NUM_THREADS) -no_splash -exit flow/lib/picture.tcl,$$(@D)/picture.log)
 
-# repairs on the sign-off parasitics
-$(BUILD)/$(1)/7_eco/inputs.sum: FORCE $(BUILD)/$(1)/6_final/$(1).gds $$(wildcard $(BUILD)/signoff-$(1)-timing/parasitics/*.spef) $$(wildcard constraints/$(1)/*.sdc) $$(FLOW_LIBRARY) flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $$(TOOL_FILES)
-	$$(call content_sum,$$(DONT_USE_CELLS))
+# Sign-off's slack, limits and tree on the final layout, whose parasitics the
+# ECO then reads. The run may fail on slack: the ECO is there to mend it.
+$(BUILD)/signoff-$(1)-timing/parasitics/SS.spef: $(BUILD)/$(1)/6_final/$(1).gds
+	-signoff run signoff/$(1).toml -D build=$(BUILD) $$($(1)_FINAL_VARS) --only slack,electrical,clocks --out $(BUILD)/signoff-$(1)-timing -j $$(NUM_THREADS)
+	@test -s $$@ && test -s $$(@D)/FF.spef
 
-$(BUILD)/$(1)/7_eco/$(1).odb: $(BUILD)/$(1)/7_eco/inputs.sum
+# repairs on the sign-off parasitics, then the layout streamed again
+$(BUILD)/$(1)/7_eco/inputs.sum: FORCE $(BUILD)/$(1)/6_final/$(1).gds $(BUILD)/signoff-$(1)-timing/parasitics/SS.spef $$(wildcard constraints/$(1)/*.sdc) $$(FLOW_LIBRARY) flow/lib/eco.tcl flow/lib/stream.py $$($(1)_GDS) flow/$(1)/setup.tcl flow/$(1)/eco.tcl $$(TOOL_FILES)
+	$$(call content_sum,$$(DONT_USE_CELLS) $$(shell sha256sum $(BUILD)/signoff-$(1)-timing/parasitics/FF.spef 2>/dev/null))
+
+$(BUILD)/$(1)/7_eco/$(1).gds: $(BUILD)/$(1)/7_eco/inputs.sum
 	@rm -f $$@
 	$$(call run_logged,$$($(1)_CORNER_ENV) STAGE_INPUT=$(BUILD)/$(1)/6_final/$(1).odb PARASITICS_DIR=$(BUILD)/signoff-$(1)-timing/parasitics STAGE_DIR=$$(@D) $$(LAYOUT) flow/$(1)/eco.tcl,$$(@D)/eco.log)
 	@cat $$(@D)/summary.txt
+	$$(call run_logged,klayout -zz -r flow/lib/stream.py -rd design=$(1) -rd def_file=$$(@D)/$(1).def -rd gds_file=$$@ -rd lefs="$$(abspath $$(KIT_LEFS) $$($(1)_MACRO_LEFS))" -rd cell_gds="$$($(1)_GDS)" -rd layer_map=$$(PLATFORM_DIR)/KLayout/asap7.lyt,$$(@D)/stream.log)
+	$$(call run_logged,QT_QPA_PLATFORM=offscreen DEF_FILE=$$(@D)/$(1).def IMAGE_FILE=$$(@D)/$(1).png MACRO_LEFS="$$($(1)_MACRO_LEFS)" openroad -threads $$(NUM_THREADS) -no_splash -exit flow/lib/picture.tcl,$$(@D)/picture.log)
 
 $(1)-synth: $(BUILD)/$(1)/1_synth/$(1).v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan/$(1).odb
@@ -130,14 +141,13 @@ $(1)-place: $(BUILD)/$(1)/3_place/$(1).odb
 $(1)-cts: $(BUILD)/$(1)/4_cts/$(1).odb
 $(1)-route: $(BUILD)/$(1)/5_route/$(1).odb
 $(1)-final: $(BUILD)/$(1)/6_final/$(1).gds
-$(1)-eco: $(BUILD)/$(1)/7_eco/$(1).odb
+$(1)-eco: $(BUILD)/$(1)/7_eco/$(1).gds
 
 # slack, limits and the tree on the final layout, one run at a time
-$(1)-timing: $(1)-final
-	signoff run signoff/$(1).toml --only slack,electrical,clocks --out $(BUILD)/signoff-$(1)-timing -j $$(NUM_THREADS)
+$(1)-timing: $(BUILD)/signoff-$(1)-timing/parasitics/SS.spef
 
 $(1)-early: $(1)-place
-	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/3_place/$(1).def
+	signoff run signoff/$(1).toml -D build=$(BUILD) --early $(BUILD)/$(1)/3_place/$(1).def
 
 $(1)-clean:
 	rm -rf $(BUILD)/$(1)

@@ -32,17 +32,17 @@ ci-lock:
 	signoff lock
 
 ci-signoff-link:
-	signoff run signoff/d2d_link.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff-d2d_link
+	signoff run signoff/d2d_link.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff-d2d_link
 
 ci-signoff-top:
-	signoff run signoff/d2d_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff-d2d_top
+	signoff run signoff/d2d_top.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff-d2d_top
 
 ci-early-link: d2d_link-place
-	signoff run signoff/d2d_link.toml --early $(BUILD)/d2d_link/3_place/d2d_link.def -j $(NUM_THREADS) --out $(CI_OUT)/early-d2d_link
+	signoff run signoff/d2d_link.toml -D build=$(BUILD) --early $(BUILD)/d2d_link/3_place/d2d_link.def -j $(NUM_THREADS) --out $(CI_OUT)/early-d2d_link
 
 # the top is judged on its synthesized netlist, so CI needs no routed partition
 ci-early-top: d2d_top-synth
-	signoff run signoff/d2d_top.toml --early $(BUILD)/d2d_top/1_synth/d2d_top.v -j $(NUM_THREADS) --out $(CI_OUT)/early-d2d_top
+	signoff run signoff/d2d_top.toml -D build=$(BUILD) --early $(BUILD)/d2d_top/1_synth/d2d_top.v -j $(NUM_THREADS) --out $(CI_OUT)/early-d2d_top
 
 ci-floorplan: d2d_link-place
 	python3 scripts/check_floorplan.py

@@ -1,10 +1,14 @@
 include = "signoff/d2d_link.limits.toml"
 design = "designs/d2d_link.json"
 
+# the build folder, which make passes as -D build=$(BUILD)
+[vars]
+build = "build"
+
 [files]
-synth = "build/d2d_link/1_synth/d2d_link.v"
-def = "build/d2d_link/6_final/d2d_link.def"
-gds = "build/d2d_link/6_final/d2d_link.gds"
+synth = "$build/d2d_link/1_synth/d2d_link.v"
+def = "$build/d2d_link/6_final/d2d_link.def"
+gds = "$build/d2d_link/6_final/d2d_link.gds"
 
 # port budgets, derived from the top's in doc/budgets.rst
 [[timing.port]]

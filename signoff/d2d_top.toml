@@ -5,11 +5,12 @@ design = "designs/d2d_top.json"
 # the timing run that feeds the ECO reads the final stage (-D stage=6_final).
 [vars]
 stage = "7_eco"
+build = "build"
 
 [files]
-synth = "build/d2d_top/1_synth/d2d_top.v"
-def = "build/d2d_top/$stage/d2d_top.def"
-gds = "build/d2d_top/$stage/d2d_top.gds"
+synth = "$build/d2d_top/1_synth/d2d_top.v"
+def = "$build/d2d_top/$stage/d2d_top.def"
+gds = "$build/d2d_top/$stage/d2d_top.gds"
 
 # scan_en holds the register clock gate open in shift, so clk_axi runs at the clk rate there;
 # in capture the gate follows clk_axi_en as in functional use
@@ -165,9 +166,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "d2d_link"
-lef = "build/d2d_link/6_final/d2d_link.lef"
-gds = "build/d2d_link/6_final/d2d_link.gds"
-lib = { slow = "build/d2d_link/6_final/d2d_link_ss.lib", typical = "build/d2d_link/6_final/d2d_link_tt.lib", fast = "build/d2d_link/6_final/d2d_link_ff.lib" }
+lef = "$build/d2d_link/6_final/d2d_link.lef"
+gds = "$build/d2d_link/6_final/d2d_link.gds"
+lib = { slow = "$build/d2d_link/6_final/d2d_link_ss.lib", typical = "$build/d2d_link/6_final/d2d_link_tt.lib", fast = "$build/d2d_link/6_final/d2d_link_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
