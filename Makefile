@@ -118,10 +118,10 @@ $(BUILD)/$(1)/6_final/$(1).gds: $(BUILD)/$(1)/6_final/inputs.sum
 	$$(call run_logged,klayout -zz -r flow/lib/stream.py -rd design=$(1) -rd def_file=$$(@D)/$(1).def -rd gds_file=$$@ -rd lefs="$$(abspath $$(KIT_LEFS) $$($(1)_MACRO_LEFS))" -rd cell_gds="$$($(1)_GDS)" -rd layer_map=$$(PLATFORM_DIR)/KLayout/asap7.lyt,$$(@D)/stream.log)
 	$$(call run_logged,QT_QPA_PLATFORM=offscreen DEF_FILE=$$(@D)/$(1).def IMAGE_FILE=$$(@D)/$(1).png MACRO_LEFS="$$($(1)_MACRO_LEFS)" openroad -threads $$(NUM_THREADS) -no_splash -exit flow/lib/picture.tcl,$$(@D)/picture.log)
 
-# Sign-off's slack, limits and tree on the final layout, whose parasitics the
-# ECO then reads. The run may fail on slack: the ECO is there to mend it.
+# Sign-off's parasitics of the final layout, which the ECO reads. The check
+# may fail on nets that it cannot annotate; the files are what counts here.
 $(BUILD)/signoff-$(1)-timing/parasitics/SS.spef: $(BUILD)/$(1)/6_final/$(1).gds
-	-signoff run signoff/$(1).toml -D build=$(BUILD) $$($(1)_FINAL_VARS) --only slack,electrical,clocks --out $(BUILD)/signoff-$(1)-timing -j $$(NUM_THREADS)
+	-signoff run signoff/$(1).toml -D build=$(BUILD) $$($(1)_FINAL_VARS) --only parasitics --out $(BUILD)/signoff-$(1)-timing -j $$(NUM_THREADS)
 	@test -s $$@ && test -s $$(@D)/FF.spef
 
 # repairs on the sign-off parasitics, then the layout streamed again
@@ -144,7 +144,8 @@ $(1)-final: $(BUILD)/$(1)/6_final/$(1).gds
 $(1)-eco: $(BUILD)/$(1)/7_eco/$(1).gds
 
 # slack, limits and the tree on the final layout, one run at a time
-$(1)-timing: $(BUILD)/signoff-$(1)-timing/parasitics/SS.spef
+$(1)-timing: $(1)-final
+	signoff run signoff/$(1).toml -D build=$(BUILD) $$($(1)_FINAL_VARS) --only slack,electrical,clocks --out $(BUILD)/signoff-$(1)-slack -j $$(NUM_THREADS)
 
 $(1)-early: $(1)-place
 	signoff run signoff/$(1).toml -D build=$(BUILD) --early $(BUILD)/$(1)/3_place/$(1).def

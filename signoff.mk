@@ -1,5 +1,7 @@
-# the whole sign-off: both levels rebuilt to GDS, the command at each level,
-# then the project's own checks; it runs outside CI
+# The whole sign-off: both levels rebuilt to GDS, the command at each level,
+# then the project's own checks; it runs outside CI. With make -j2 the
+# partition's sign-off runs while the top is laid out. Each run's exit status
+# is kept, and the target fails if any run or check failed.
 SIGNOFF_OUT = $(BUILD)/signoff-all
 TOP_NETLIST = $(BUILD)/d2d_top/7_eco/d2d_top.v
 LINK_NETLIST = $(BUILD)/d2d_link/6_final/d2d_link.v
@@ -7,11 +9,22 @@ LINK_SPEF = $(BUILD)/signoff/d2d_link/parasitics/SS.spef
 TOP_SPEF = $(BUILD)/signoff/d2d_top/parasitics/SS.spef
 MACRO_MODEL = tb/models/fakeram_256x128.sv
 
-signoff: final d2d_link-views d2d_top-eco
-	@mkdir -p $(SIGNOFF_OUT)
+$(SIGNOFF_OUT)/d2d_link.status: $(BUILD)/d2d_link/6_final/d2d_link.gds $(BUILD)/d2d_link/6_final/d2d_link.lef $(PARTITION_VIEWS)
+	@mkdir -p $(@D)
+	signoff run signoff/d2d_link.toml -D build=$(BUILD) -j $(NUM_THREADS) > $(@D)/d2d_link.log 2>&1; echo $$? > $@
+	@tail -1 $(@D)/d2d_link.log
+
+# The top's check of its levels reads the partition's whole run, so it
+# comes second.
+$(SIGNOFF_OUT)/d2d_top.status: $(BUILD)/d2d_top/7_eco/d2d_top.gds $(SIGNOFF_OUT)/d2d_link.status
+	signoff run signoff/d2d_top.toml -D build=$(BUILD) -j $(NUM_THREADS) > $(@D)/d2d_top.log 2>&1; echo $$? > $@
+	@tail -1 $(@D)/d2d_top.log
+
+signoff: $(SIGNOFF_OUT)/d2d_link.status $(SIGNOFF_OUT)/d2d_top.status
 	@status=0; \
-	signoff run signoff/d2d_link.toml -D build=$(BUILD) -j $(NUM_THREADS) || status=1; \
-	signoff run signoff/d2d_top.toml -D build=$(BUILD) -j $(NUM_THREADS) || status=1; \
+	for level in d2d_link d2d_top; do \
+	  test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || { echo "signoff run $$level: exit $$(cat $(SIGNOFF_OUT)/$$level.status)"; status=1; }; \
+	done; \
 	python3 scripts/scan_shift.py --netlist $(LINK_NETLIST) --top d2d_link --map $(BUILD)/d2d_link/scan_map.tsv \
 	  --other-map $(BUILD)/d2d_top/scan_map.tsv --model $(MACRO_MODEL) --work $(SIGNOFF_OUT)/scan_link || status=1; \
 	python3 scripts/scan_shift.py --netlist $(TOP_NETLIST) --netlist $(LINK_NETLIST) --top d2d_top \
@@ -24,6 +37,6 @@ signoff: final d2d_link-views d2d_top-eco
 	  --lef $(BUILD)/d2d_link/6_final/d2d_link.lef --partition d2d_link || status=1; \
 	python3 scripts/flat_timing.py --top-netlist $(TOP_NETLIST) --partition-netlist $(LINK_NETLIST) \
 	  --top-spef $(TOP_SPEF) --partition-spef $(LINK_SPEF) --work $(SIGNOFF_OUT)/flat || status=1; \
-	exit $$status
+	echo "make signoff: exit $$status"; exit $$status
 
 .PHONY: signoff
