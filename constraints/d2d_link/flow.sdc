@@ -26,3 +26,10 @@ set_input_delay {*}$outside -min -35 [all_inputs -no_clocks]
 # 65 ps of hold margin here, where the top can repair none of them.
 set_input_delay {*}$outside -min -65 [get_ports {phy_rx_* phy_link_up}]
 set_output_delay {*}$outside -min -65 [get_ports phy_tx_*]
+
+# At the top the transmit layer's valid and first bits pass a port buffer
+# before this pin, and the partition's registers were clocked up to 70 ps
+# ahead of the top's mean arrival at SS: txl_valid missed setup by 16 ps at
+# the top (run record "Top route to GDS"). The flow therefore repairs these
+# two inputs as if they came 40 ps later than their budget.
+set_input_delay {*}$outside -max 515 [get_ports {txl_valid txl_first}]

@@ -46,9 +46,15 @@ source [file join $flow_dir scan.tcl]
 # partition and back.
 set_dont_touch [get_nets -of_objects [get_ports phy*]]
 
-# every other port that switches meets a buffer first
-buffer_bare_inputs
-buffer_bare_outputs
+# Every other port that switches meets a buffer: inputs drive one, outputs
+# are driven by one. The fabric outputs come straight from an inverter after
+# their registers, which serves, and are left out, as 4,100 more cells in the
+# north channel would cost its tracks. Buffers inserted one by one were
+# taken out again by timing repair on 86 register-interface ports.
+set fabric_nets [get_nets -of_objects [get_ports fab*]]
+set_dont_touch $fabric_nets
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+unset_dont_touch $fabric_nets
 
 # buffers, sizes and legal sites
 estimate_parasitics -placement

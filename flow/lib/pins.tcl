@@ -211,25 +211,3 @@ proc buffer_bare_inputs {} {
     }
   }
 }
-
-# An output that switches must be driven by a buffer. A net held by
-# dont_touch is left as it is.
-proc buffer_bare_outputs {} {
-  set buffer [lindex [masters_matching BUFx2_ASAP7_75t_R] 0]
-  foreach bterm [[stage_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [is_repeater $driver]} {
-      continue
-    }
-    insert_buffer -buffer_cell [$buffer getName] -net [$net getName] -buffer_name port_buffer -net_name port_net
-  }
-}
