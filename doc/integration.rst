@@ -41,7 +41,11 @@ Views
 The partition's timing views were written one corner per session from an SDC
 without driving cells, so each corner's clock-to-output is its own. The
 abstract keeps the 20 um band along the north edge free of M6, and the top
-routes its switch buses there.
+routes its switch buses there. The layout tool's abstract grows its
+obstructions until they merge, which covered each row of edge pins with one
+strip; ``flow/lib/abstract.py`` opens the 0.5 um strips along the pin rows
+(M6 west and east, M5 north) and puts back as obstructions only the
+partition's own metal there that is not a pin's shape.
 
 Pins
 ----
@@ -54,7 +58,8 @@ reset and test pins in its middle. ``rdret_in[i]`` on the west edge and
 neighbouring partitions connect straight across the 10 um channel.
 
 At the top, the two fabric ports of a pair are interleaved bit by bit on the
-north edge above the pair's middle. ``rdret_in`` enters on the die's west
+north edge, in a row centred between the two links' delivery pins, which lies
+over the pair's even link. ``rdret_in`` enters on the die's west
 edge and ``rdret_out`` leaves on its east edge at the partitions' heights.
 
 Clocks and resets

@@ -172,9 +172,13 @@ side of the row, where the top's logic lies:
 * width: 8 x 176 + 9 x 10 = 1,498 um
 * height: 133 + 12 = 145 um
 
-Each pair's two fabric ports are interleaved bit by bit on the north edge
-above the middle of the pair, so each link's delivery bus runs at most half
-the pair's width toward the middle. The north channel offers 12 / 0.048 = 250
+Each pair's two fabric ports are interleaved bit by bit on the north edge,
+in a row centred between the two links' delivery pins (which the partition
+has on the west of its north edge), so each link's delivery bus runs about
+half the distance between those pins. The row lies over the even link, not
+at the mouth of the side channel, and is twice as long as its ports need
+tracks for, so that the switch's output registers and their hold cells
+spread along the north channel (run record "Top route to GDS"). The north channel offers 12 / 0.048 = 250
 M4 tracks, and the channel and the partitions' free bands (32 um) another 500
 M6 tracks, for the about 520 wires of a pair that cross any vertical line.
 The register block, the MBIST sequencer and the clock entry sit in the north
@@ -203,6 +207,17 @@ paths see little skew. In the partition the macros are clocked about 35 ps
 ahead of their input registers. That meets their 50 ps input hold at FF
 without delay cells and gives the read path the same time.
 
+The top's tree is about 17 buffers and 400 ps deep at FF, and its first
+branch parts the die's halves, so a port path whose register lies in the
+other half from the mean-arrival reference shares almost none of its clock
+path with it: the 5% derates then cost it about 40 ps of hold at FF. The
+fabric outputs and the transmit-layer inputs take that as hold cells at the
+top, from the kit's delay cells; the phy pins, which abut the die edge,
+take it inside the partition, whose flow repairs their hold to 65 ps. The
+top repairs hold once, at global route, because the tree's routed wires
+move the partitions' clock pins by up to 20 ps from the estimate at which
+the tree was built.
+
 Test
 ----
 
@@ -224,5 +239,10 @@ limit of 20,000.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 28e71a9. The partition was signed off on that
-RTL, and a later change to it goes through an ECO on the frozen databases.
+The RTL was first frozen at commit 28e71a9, on which the partition was
+signed off. The top's first whole sign-off run then called for one change:
+in capture mode the register block, built for half the clk rate, missed
+setup by 171 ps because ``test_mode`` held its clock gate open, so the gate's
+test enable became ``scan_en`` (run record "Top route to GDS"). The partition's
+RTL is unchanged by it. The RTL is frozen again at commit d90f9f9, and a
+later change to it goes through an ECO on the frozen databases.
