@@ -125,3 +125,48 @@ paths, causes and fixes.
      - 1 edge
      - 130 to 150 (stopped)
      -
+   * - 11
+     - d2d_link
+     - whole sign-off, phy hold margin (record figures moved)
+     - +16.7 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0
+     - 6,055 um2
+   * - 11
+     - d2d_top
+     - detailed route, switch over the even link, hold at route
+     - -6.6 ps (sign-off)
+     - -6.6 ps
+     - met
+     - 0
+     - 19
+     -
+   * - 11
+     - d2d_top
+     - detailed route, grid halo 0.4 um
+     - -6.3 ps (flow)
+     - -14.1 ps
+     - +10.9 ps (flow)
+     - 0
+     - 0
+     -
+   * - 12
+     - d2d_link
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +15.8 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 6,113 um2
+   * - 12
+     - d2d_top
+     - whole sign-off from a clean checkout, SIGNOFF FAIL
+     - -20.5 ps
+     - -98.9 ps
+     - +12.8 ps
+     - 0
+     - 0
+     - 5,082 um2
