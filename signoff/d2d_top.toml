@@ -1,5 +1,8 @@
 include = "signoff/d2d_top.limits.toml"
 design = "designs/d2d_top.json"
+# The timing audit takes the top's 17,000 ports one at a time: 62 to 64
+# minutes a mode at SS on the routed top, past the default hour.
+patience = 4
 
 # The top is signed off after its ECO stage on sign-off's own parasitics;
 # the timing run that feeds the ECO reads the final stage (-D stage=6_final).
