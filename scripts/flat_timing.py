@@ -117,6 +117,9 @@ def main():
 
     problems = []
     for outcome in outcomes:
+        mode, corner, _, output, _ = outcome
+        for note in re.findall(r"^FLAT NOTE (?!no parasitics)(.*)$", output, re.M):
+            print(f"note: {mode} {corner}: {note}")
         figures, found = judge(*outcome)
         for name, value in figures.items():
             print(f"FIGURE {name} {value:.1f}")

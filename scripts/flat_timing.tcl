@@ -49,9 +49,45 @@ if {[catch {read_sdc [need $::env(FLAT_SDC)]} message]} {
   stop "read_sdc $::env(FLAT_SDC): $message"
 }
 
+# The timer passes no edge through a clock gate whose test enable is held at
+# 1 (scan_en in shift), and the registers behind it then read no clock. The
+# test enable is released to 0, which leaves the gate's clock arcs as they
+# are, and the function enable stays free.
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  set test_enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  if {[sta::pin_sim_logic_value $test_enable] eq "1"} {
+    if {[sta::pin_sim_logic_value $enable] eq "0"} {
+      stop "[get_full_name $gate] is open only by its test enable, which the timer cannot pass"
+    }
+    set_case_analysis 0 $test_enable
+    puts "FLAT NOTE test enable released on [get_full_name $gate]"
+  }
+}
+
 # the routed netlists hold the clock trees; placed ones are timed with ideal clocks
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   set_propagated_clock [all_clocks]
+}
+
+# every register must see a clock, or its paths go untimed
+set clocked {}
+foreach clock [all_clocks] {
+  foreach register [all_registers -clock $clock] {
+    dict set clocked [get_full_name $register] 1
+  }
+}
+set unclocked 0
+foreach register [all_registers] {
+  if {![dict exists $clocked [get_full_name $register]]} {
+    if {$unclocked < 5} {
+      puts "FLAT NOTE no clock at [get_full_name $register]"
+    }
+    incr unclocked
+  }
+}
+if {$unclocked > 0} {
+  stop "$unclocked registers have no clock"
 }
 
 puts "RESULT time_unit [sta::unit_scale_abbreviation time][sta::unit_suffix time]"

@@ -40,3 +40,28 @@ def test_missing_mode_constraints_fail(tmp_path):
     result = run(tmp_path, "good", "--corners", "slow", "--modes", "shift")
     assert result.returncode == 1
     assert "FAIL flat_timing: shift slow: cannot read" in result.stdout
+
+
+def run_gated(tmp_path, sdc_dir):
+    gated = CASES / "gated"
+    command = [sys.executable, str(SCRIPT), "--top", "top", "--instances", "u_link0", "u_link1",
+               "--top-netlist", str(gated / "top.v"), "--partition-netlist", str(CASES / "part.v"),
+               "--top-spef", str(gated / "top.spef"), "--partition-spef", str(gated / "part.spef"),
+               "--sdc-dir", str(CASES / sdc_dir), "--modes", "shift", "--corners", "slow", "--work", str(tmp_path)]
+    return subprocess.run(command, capture_output=True, text=True, check=False)
+
+
+def test_gate_held_open_by_scan_enable_is_timed(tmp_path):
+    # With the test enable held at 1 the timer would give clk_axi no latency,
+    # and the path from the gated register back into the partition would read
+    # a hold miss of 27.9 ps.
+    result = run_gated(tmp_path, "gated")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "note: shift slow: test enable released on u_gate" in result.stdout
+    assert "FIGURE flat_hold_wns_ps_shift_slow " in result.stdout
+
+
+def test_gate_open_only_by_test_enable_fails(tmp_path):
+    result = run_gated(tmp_path, "gate_held")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "u_gate is open only by its test enable" in result.stdout

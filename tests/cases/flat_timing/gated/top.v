@@ -1,0 +1,22 @@
+module top(clk, scan_en, enable, d, q);
+  input clk;
+  input scan_en;
+  input enable;
+  input d;
+  output q;
+  wire a;
+  wire b;
+  wire c1;
+  wire c2;
+  wire c3;
+  wire gated_clk;
+  wire back;
+  part u_link0 (.clk(c3), .d(d), .q(a));
+  part u_link1 (.clk(c3), .d(back), .q(b));
+  BUFx2_ASAP7_75t_R t1 (.A(clk), .Y(c1));
+  BUFx2_ASAP7_75t_R t2 (.A(c1), .Y(c2));
+  BUFx2_ASAP7_75t_R t3 (.A(c2), .Y(c3));
+  ICGx1_ASAP7_75t_R u_gate (.CLK(c3), .ENA(enable), .SE(scan_en), .GCLK(gated_clk));
+  DFFHQNx1_ASAP7_75t_R r2 (.CLK(gated_clk), .D(a), .QN(back));
+  DFFHQNx1_ASAP7_75t_R r3 (.CLK(c3), .D(b), .QN(q));
+endmodule
