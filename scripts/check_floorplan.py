@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -61,7 +62,11 @@ def read_def(path):
     if not units or not die:
         raise Unreadable(f"{path}: no UNITS or DIEAREA")
     scale = float(units[1])
-    design = {"die": tuple(int(value) / scale for value in die.groups()), "rows": [], "components": [], "pins": [], "layers": set()}
+    design = {"die": tuple(int(value) / scale for value in die.groups()), "rows": [], "components": [], "pins": [], "layers": set(),
+              "scale": scale, "die_units": tuple(int(value) for value in die.groups()), "tracks": []}
+
+    for track in re.finditer(r"^\s*TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M):
+        design["tracks"].append((track[1], int(track[2]), int(track[3]), int(track[4]), track[5]))
 
     for row in re.finditer(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
         site, x, y, _, count_x, count_y, step_x, step_y = row.groups()
@@ -75,6 +80,7 @@ def read_def(path):
         halo = re.search(r"\+\s*HALO\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", entry)
         design["components"].append({
             "name": head[1].replace("\\", ""), "master": head[2],
+            "at_units": (int(placed[2]), int(placed[3])) if placed else None,
             "at": (int(placed[2]) / scale, int(placed[3]) / scale) if placed else None,
             "orient": placed[4] if placed else None,
             "halo": tuple(int(value) / scale for value in halo.groups()) if halo else None,
@@ -303,13 +309,51 @@ def check_layers(report, design, settings):
                  + (f"; above M{TOP_LAYER}: {', '.join(above)}" if above else ""))
 
 
+def check_top_grid(report, design, partition):
+    """Partition origins on the common step of the site and the vertical track pitches, and on the row grid."""
+    sites = {row[5] for row in design["rows"]}
+    rows_y = sorted({row[2] for row in design["rows"]})
+    vertical = {layer: step for axis, _, _, step, layer in design["tracks"] if axis == "X" and layer in ("M3", "M5", "M7")}
+    if not sites or len(rows_y) < 2 or len(vertical) < 3:
+        report.check("grid/input", False, f"rows with sites {sorted(sites)}, vertical tracks on {sorted(vertical)}: too few to derive the grid")
+        return
+    step = math.lcm(*(round(site * design["scale"]) for site in sites), *vertical.values())
+    row_height = round((rows_y[1] - rows_y[0]) * design["scale"])
+    x0, y0 = design["die_units"][:2]
+    placed = [component for component in design["components"] if component["master"] == partition]
+    report.check("grid/partitions", bool(placed), f"{len(placed)} instances of {partition}")
+    for component in sorted(placed, key=lambda item: item["name"]):
+        if component["at_units"] is None:
+            report.check(f"grid/{component['name']}", False, "not placed")
+            continue
+        x, y = component["at_units"][0] - x0, component["at_units"][1] - y0
+        report.check(f"grid/{component['name']}", x % step == 0 and y % row_height == 0,
+                     f"origin {x / design['scale']:g}, {y / design['scale']:g} um, on a {step / design['scale']:g} um step"
+                     f" and {row_height / design['scale']:g} um rows" if x % step == 0 and y % row_height == 0 else
+                     f"origin {x / design['scale']:g}, {y / design['scale']:g} um is {x % step / design['scale']:g} um off the"
+                     f" {step / design['scale']:g} um step or {y % row_height / design['scale']:g} um off the rows")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top-def", help="a top floorplan: only its partitions' origins are checked against the top's grid")
+    parser.add_argument("--partition", default="d2d_link", help="the partition's master name, with --top-def")
     parser.add_argument("--def", dest="def_path", default="build/d2d_link/3_place/d2d_link.def", help="the placed partition")
     parser.add_argument("--lef", action="append", default=[], help="LEF files with the sites', cells' and macros' sizes")
     parser.add_argument("--flow-dir", default="flow/d2d_link", help="the partition's flow scripts")
     parser.add_argument("--scan-map", default="build/d2d_link/scan_map.tsv", help="the chains the flow stitched")
     args = parser.parse_args()
+
+    if args.top_def:
+        report = Report()
+        try:
+            design = read_def(args.top_def)
+        except (OSError, ValueError, Unreadable) as error:
+            print(f"FAIL input: {error}")
+            return 2
+        check_top_grid(report, design, args.partition)
+        print(f"{len(report.failures)} failed: {', '.join(report.failures)}" if report.failures else "top grid targets met")
+        return 1 if report.failures else 0
 
     lefs = args.lef
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")

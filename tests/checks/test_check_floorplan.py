@@ -91,3 +91,23 @@ def test_misnumbered_scan_map_fails(tmp_path):
     result, _ = run(scan_map=scan_map)
     assert result.returncode == 2, result.stdout
     assert "does not number its flops" in result.stdout
+
+
+def run_top(def_name):
+    command = [sys.executable, str(SCRIPT), "--top-def", str(CASES / def_name)]
+    result = subprocess.run(command, capture_output=True, text=True, check=False)
+    return result, set(re.findall(r"^FAIL (\S+):", result.stdout, re.M))
+
+
+def test_top_partitions_on_grid_pass():
+    result, failed = run_top("top_on_grid.def")
+    assert result.returncode == 0, result.stdout
+    assert not failed
+    assert "1.728 um step" in result.stdout
+
+
+def test_top_partition_off_grid_fails():
+    result, failed = run_top("top_off_grid.def")
+    assert result.returncode == 1, result.stdout
+    assert failed == {"grid/u_link0", "grid/u_link1"}
+    assert "1.3 um off the 1.728 um step" in result.stdout
