@@ -246,3 +246,93 @@ setup by 171 ps because ``test_mode`` held its clock gate open, so the gate's
 test enable became ``scan_en`` (run record "Top route to GDS"). The partition's
 RTL is unchanged by it. The RTL is frozen again at commit d90f9f9, and a
 later change to it goes through an ECO on the frozen databases.
+
+Port inputs registered at their pins
+------------------------------------
+
+This is an RTL change after the freeze at d90f9f9, in the partition
+``d2d_link`` only (design review case C4). Its reason is the sign-off slack
+report of the top: setup -20.5 ps at SS on the eight ``phy_link_up`` inputs
+(run record "Whole sign-off from a clean checkout"). ``phy_link_up`` reached
+the link state, the beat position and valid registers, the delivery start and
+request, ``txl_ready`` and ``phy_tx_valid`` through logic, and
+``phy_rx_valid`` had the same shape.
+
+``phy_link_up`` and ``phy_rx_valid`` are now plain flops beside their pins,
+reset by ``rst_n``, and ``cfg_enable`` with ``mbist_mode`` is registered beside
+them. The link is active when both registers are high, in the same cycle as
+the former link register. The beat register captures ``phy_rx_data`` every
+cycle with no enable, and the registered pair qualifies the beat at the beat
+register's output, one stage after the pins, so the beat of the first cycle
+of link-up is still taken and no cycle is added: the bench measures a release
+latency of 5 cycles (limit 8) and a NAK loop of 8 (limit 10), as before, and
+the unit bench 3 cycles from ``txl`` to ``phy_tx`` and 5 from an ACK to
+``txl_ready``. The ports that must fall in the cycle after ``phy_link_up``
+falls (``txl_ready``, ``phy_tx_valid``), and the delivery port's valid and
+request, are their registers ANDed with the registered link state, one gate
+after registers. The partition's ports are unchanged. Against the frozen
+RTL, on 200,000 random cycles with link drops, resets and CRC errors, the
+ports differ only after a link drop of one cycle, where the frozen RTL raised
+``dlv_req`` for one cycle for a half that the link clear had discarded.
+
+.. list-table:: Partition inputs and the logic before their first register
+   :header-rows: 1
+
+   * - input
+     - before its first register
+     - verdict
+   * - ``phy_link_up``
+     - link state into beat, delivery, ingress and egress logic
+     - fixed: a plain flop at the pin
+   * - ``phy_rx_valid``
+     - with the link state into the beat valid and position registers
+     - fixed: a plain flop at the pin
+   * - ``cfg_enable``, ``mbist_mode``
+     - one AND into the link register; ``mbist_mode`` also selects the
+       macro input registers' source
+     - fine: one gate, quasi-static
+   * - ``cfg_replay_timeout``, ``cfg_ack_interval``
+     - 16- and 8-bit comparators into the replay, control-flit and ready
+       logic
+     - fixed: registered at the pins (24 flops), though quasi-static
+   * - ``txl_valid``, ``txl_first``
+     - accept, flit start, the window sum into ``txl_ready``, and the flit
+       boundary choice (NAK, replay, ACK) into the retry controller and the
+       macro input registers: about ten levels
+     - not fixed: see below
+   * - ``dlv_grant``
+     - start of a half, next-half choice into the delivery valid, request
+       and half registers: four to five levels
+     - not fixed: the grant is the switch's same-cycle handshake; a register
+       would move the ownership rule of the interface specification
+   * - ``mbist_cmd_inv``, ``mbist_cmd_checker``, ``mbist_cmd_addr[0]``
+     - AND, XOR and the test multiplexer into the macro write data and
+       the expected-value pipe
+     - not fixed: memory test only; a register moves the march pipeline
+       that the top's sequencer counts for FAIL_ADDR
+   * - ``mbist_cmd_valid``, ``mbist_cmd_we``, ``mbist_cmd_addr``
+     - the test multiplexer into the macro input registers
+     - fine: one gate
+   * - ``phy_rx_data``, ``rdret_in``
+     - none
+     - fine: pure data into a register
+   * - ``txl_data``
+     - a multiplexer with a registered select (SEQ and KIND fill)
+     - fine: data, one gate
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - not read by the RTL; the flow stitches the chains
+     - fine: scan and test pins
+   * - ``clk``, ``rst_n``
+     - clock; synchronous reset with the link state
+     - fine: clock and reset
+
+``txl_valid`` and ``txl_first`` cannot be registered at their pins without a
+change of the interface specification: at a flit boundary the choice between
+a new data flit and an ACK control flit, and the window count behind
+``txl_ready`` in the next cycle, depend on whether beat 0 is taken in the
+same cycle. A registered valid would make ``txl_ready`` fall for a pending ACK
+(which the specification forbids) or shrink the window by one flit (the
+workload runs at the window's limit). The way left within the specification
+is to compute the next state for both values of the accept from registers
+and let the input select it in the last gate, which is a redesign of the
+ingress and the retry controller's boundary logic.

@@ -53,8 +53,11 @@ module d2d_link #(
   output logic [287:0] rdret_out
 );
 
-  logic         active_next;
+  logic         link_up_q;
+  logic         enable_q;
   logic         link_active;
+  logic [7:0]   ack_interval_q;
+  logic [15:0]  replay_timeout_q;
 
   logic [511:0] beat_data;
   logic         beat_valid;
@@ -95,14 +98,26 @@ module d2d_link #(
   logic [1:0]   replay_beat;
 
   // link state
-  assign active_next = rst_n && phy_link_up && cfg_enable && !mbist_mode;
-
+  // phy_link_up is registered beside its pin, and the quasi-static conditions
+  // beside it; the link is active in the cycle after all of them held, as when
+  // one register sampled them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_active <= 1'b0;
+      link_up_q <= 1'b0;
+      enable_q  <= 1'b0;
     end else begin
-      link_active <= active_next;
+      link_up_q <= phy_link_up;
+      enable_q  <= cfg_enable && !mbist_mode;
     end
+  end
+
+  assign link_active = link_up_q && enable_q;
+
+  // the configuration fields meet the retry controller's comparators from
+  // registers beside their pins; they change only by register writes
+  always_ff @(posedge clk) begin
+    ack_interval_q   <= cfg_ack_interval;
+    replay_timeout_q <= cfg_replay_timeout;
   end
 
   assign status_active = link_active;
@@ -111,11 +126,12 @@ module d2d_link #(
   assign scan_out      = 8'd0;
 
   // receive
-  // beats are taken from the first cycle of link-up, before link_active follows
+  // the beat of the first cycle of link-up is registered with it, and the
+  // registered pair qualifies it one stage later, so it is still taken
   link_rx_beat u_rx_beat (
     .clk          (clk),
     .rst_n        (rst_n),
-    .link_active  (active_next),
+    .link_active  (link_active),
     .phy_rx_data  (phy_rx_data),
     .phy_rx_valid (phy_rx_valid),
     .beat_data    (beat_data),
@@ -151,7 +167,6 @@ module d2d_link #(
     .clk          (clk),
     .rst_n        (rst_n),
     .link_active  (link_active),
-    .active_next  (active_next),
     .first_data   (first_data),
     .beat_data    (beat_data),
     .stage        (stage),
@@ -174,7 +189,6 @@ module d2d_link #(
     .clk           (clk),
     .rst_n         (rst_n),
     .link_active   (link_active),
-    .active_next   (active_next),
     .txl_data      (txl_data),
     .txl_valid     (txl_valid),
     .txl_first     (txl_first),
@@ -194,8 +208,8 @@ module d2d_link #(
     .clk                (clk),
     .rst_n              (rst_n),
     .link_active        (link_active),
-    .cfg_ack_interval   (cfg_ack_interval),
-    .cfg_replay_timeout (cfg_replay_timeout),
+    .cfg_ack_interval   (ack_interval_q),
+    .cfg_replay_timeout (replay_timeout_q),
     .rx_ack_valid       (rx_ack_valid),
     .rx_ack             (rx_ack),
     .rx_nak_valid       (rx_nak_valid),
@@ -240,7 +254,6 @@ module d2d_link #(
     .clk          (clk),
     .rst_n        (rst_n),
     .link_active  (link_active),
-    .active_next  (active_next),
     .in_data      (in_data),
     .in_valid     (in_valid),
     .in_beat      (in_beat),

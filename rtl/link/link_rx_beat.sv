@@ -10,24 +10,33 @@ module link_rx_beat (
   output logic [511:0] first_data
 );
 
+  logic       rx_valid_q;
   logic [1:0] count;
 
-  // beat position within the flit
+  // phy_rx_valid is registered beside its pin, in the cycle in which the beat
+  // register takes the beat, and qualifies the beat there with the registered
+  // link state: a beat is valid if the link was up in the cycle it arrived
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_active) begin
-      beat_valid <= 1'b0;
-      beat_index <= 2'd0;
-      count      <= 2'd0;
+    if (!rst_n) begin
+      rx_valid_q <= 1'b0;
     end else begin
-      beat_valid <= phy_rx_valid;
-      if (phy_rx_valid) begin
-        beat_index <= count;
-        count      <= count + 2'd1;
-      end
+      rx_valid_q <= phy_rx_valid;
     end
   end
 
-  // beat register and first beat of the half
+  assign beat_valid = rx_valid_q && link_active;
+  assign beat_index = count;
+
+  // position of the registered beat within the flit
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_active) begin
+      count <= 2'd0;
+    end else if (rx_valid_q) begin
+      count <= count + 2'd1;
+    end
+  end
+
+  // beat register, every cycle with no enable, and first beat of the half
   always_ff @(posedge clk) begin
     beat_data <= phy_rx_data;
     if (beat_valid && !beat_index[0]) begin

@@ -2,7 +2,6 @@ module link_rx_deliver (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         link_active,
-  input  logic         active_next,
   input  logic [511:0] first_data,
   input  logic [511:0] beat_data,
   input  logic         stage,
@@ -36,11 +35,20 @@ module link_rx_deliver (
   logic              next_stack;
   logic              want;
   logic              want_stack;
+  logic              valid_q;
+  logic [1:0]        req_q;
 
-  assign second_due = dlv_valid && !dlv_last;
+  // The link state is registered at the pins, so a half started or a request
+  // made in the cycle in which phy_link_up falls shows in the next cycle, when
+  // the link is no longer active: the ports hide it there. A half whose first
+  // beat was delivered always gets its second.
+  assign dlv_valid = valid_q && (dlv_last || link_active);
+  assign dlv_req   = req_q & {2{link_active}};
+
+  assign second_due = valid_q && !dlv_last && link_active;
   assign head_stack = slot_stack[read_slot];
   assign start      = !second_due && slot_valid[read_slot] && dlv_req[head_stack]
-                   && dlv_grant[head_stack] && active_next;
+                   && dlv_grant[head_stack] && link_active;
 
   // both beats are written while the half is still being checked, and the
   // push one cycle later only marks the slot valid
@@ -86,26 +94,26 @@ module link_rx_deliver (
   assign busy       = second_due || start;
   assign next_valid = busy ? slot_valid[!read_slot] : slot_valid[read_slot];
   assign next_stack = busy ? slot_stack[!read_slot] : head_stack;
-  assign want       = active_next && (next_valid || half_pending);
+  assign want       = link_active && (next_valid || half_pending);
   assign want_stack = next_valid ? next_stack : half_stack;
 
   // output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dlv_valid <= 1'b0;
+      valid_q   <= 1'b0;
       dlv_last  <= 1'b0;
       dlv_half  <= 1'b0;
       dlv_stack <= 1'b0;
-      dlv_req   <= 2'b00;
+      req_q     <= 2'b00;
     end else begin
-      dlv_valid <= busy;
+      valid_q   <= busy;
       dlv_last  <= second_due;
       if (start) begin
         dlv_half  <= slot_half[read_slot];
         dlv_stack <= head_stack;
       end
-      dlv_req[0] <= want && !want_stack;
-      dlv_req[1] <= want && want_stack;
+      req_q[0] <= want && !want_stack;
+      req_q[1] <= want && want_stack;
     end
   end
 

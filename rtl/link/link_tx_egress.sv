@@ -2,7 +2,6 @@ module link_tx_egress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         link_active,
-  input  logic         active_next,
   input  logic [511:0] in_data,
   input  logic         in_valid,
   input  logic [1:0]   in_beat,
@@ -28,6 +27,7 @@ module link_tx_egress (
   logic [15:0]  partial;
   logic [15:0]  partial_crc;
   logic [15:0]  final_crc;
+  logic         tx_valid_q;
 
   // source of the next beat, at most one valid; control flits start from zero
   always_comb begin
@@ -91,13 +91,17 @@ module link_tx_egress (
     .crc  (final_crc)
   );
 
+  // phy_tx_valid falls in the cycle after phy_link_up falls: the link state,
+  // registered at its pin, holds the valid register's output there
   always_ff @(posedge clk) begin
     if (!rst_n || !link_active) begin
-      phy_tx_valid <= 1'b0;
+      tx_valid_q <= 1'b0;
     end else begin
-      phy_tx_valid <= select_valid && active_next;
+      tx_valid_q <= select_valid;
     end
   end
+
+  assign phy_tx_valid = tx_valid_q && link_active;
 
   always_ff @(posedge clk) begin
     if (select_beat[0]) begin

@@ -2,7 +2,6 @@ module link_tx_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         link_active,
-  input  logic         active_next,
   input  logic [511:0] txl_data,
   input  logic         txl_valid,
   input  logic         txl_first,
@@ -20,6 +19,11 @@ module link_tx_ingress (
   logic       accept;
   logic       take;
   logic       open_next;
+  logic       ready_q;
+
+  // txl_ready falls in the cycle after phy_link_up falls: the link state,
+  // registered at its pin, holds the ready register's output there
+  assign txl_ready = ready_q && link_active;
 
   // beats without first at a flit boundary are taken and dropped
   assign accept     = txl_ready && txl_valid;
@@ -29,13 +33,13 @@ module link_tx_ingress (
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_active) begin
-      txl_ready <= 1'b0;
+      ready_q   <= 1'b0;
       flit_open <= 1'b0;
       count     <= 2'd0;
       in_valid  <= 1'b0;
       in_beat   <= 2'd0;
     end else begin
-      txl_ready <= active_next && (open_next || start_allowed);
+      ready_q   <= open_next || start_allowed;
       flit_open <= open_next;
       in_valid  <= take;
       in_beat   <= flit_open ? count : 2'd0;
