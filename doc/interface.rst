@@ -102,6 +102,14 @@ without ACK, NAK or CRC. Those are filled at the PHY transmit register for
 every flit sent, new or replayed, so a replayed flit carries the current ACK
 and a CRC computed afresh.
 
+The retry buffer of a link is four macros that share one enable. In
+functional use a macro is enabled only in a cycle in which it is written with a
+beat of a new data flit or read for a beat that is replayed, and never while
+the link is not active (a link clear may discard the beats then in flight); in
+memory-test mode only the march enables it, once for each of its 5,120
+operations (2,560 writes and 2,560 reads, every read compared), and not at all
+while no march runs.
+
 An ACK value ``a`` is inside the window when
 ``1 <= (a - acked) mod 256 <= outstanding``. It then retires the flits up to
 ``a``, and ``acked`` becomes ``a``. Any other ACK value is ignored. ACKs are

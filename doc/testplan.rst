@@ -1,0 +1,123 @@
+Bench test plan: resets and retry-buffer enables
+================================================
+
+The bench (``tb/``, run by ``tb/run.sh`` or ``make bench``) runs each entry of
+the list in ``tb/run.sh`` as one simulation. A run is named by its test
+(``+test=NAME``) or, where one test runs several times, by its
+``+label=NAME``; its log is ``<label>.log`` in the output folder
+(``TB_OUT``, default ``build/tb``). ``TB_LIST`` names another file list, such
+as one that points at a mutated copy of an RTL file. A run passes when its log
+ends with ``BENCH PASS`` and has no ``BENCH FAIL`` line. Sign-off runs the
+same list from the design files.
+
+This plan lists which run covers each case of the reset requirements of the
+interface specification (section Resets) and of the retry-buffer enable rule
+(section Transmitter). The minimum lengths are those of the specification:
+``rst_n`` 16 ``clk`` cycles, ``axi_rst_n`` 4 ``clk_axi`` cycles, driven as
+8 ``clk`` cycles so that exactly four ``clk_axi`` edges sample it low in
+either phase. Phase 0 and phase 1 say whether the ``clk`` edge that first
+samples a changed reset is one on which ``clk_axi`` pulses (``clk_axi_en``
+high, phase 1) or not (phase 0).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - what is judged
+   * - ``rst_n`` alone in mid-traffic
+     - ``resets`` (16 cycles), ``reset_first`` (16 cycles, both phases)
+     - ports held from f + 5 through r + 4; configuration and SCRATCH kept;
+       counters cleared (each read against the far end's count); every
+       half and flit not lost with the link state delivered, in order
+   * - ``axi_rst_n`` alone in mid-traffic
+     - ``resets`` (4 ``clk_axi`` cycles), ``reset_first`` (both phases)
+     - AXI ready and valid low after each edge that samples it low;
+       configuration back to reset values, in effect in the links (ENABLE
+       of a disabled link, ACK_INTERVAL); counters and traffic untouched
+   * - both together in mid-traffic
+     - ``resets``, ``reset_first`` (both at their minimum lengths from one
+       cycle, both phases), ``reset_random_*`` (again after the start)
+     - all of the above
+   * - register write and read in the first cycle after ``rst_n`` rises
+     - ``reset_first``
+     - a write of REPLAY_TIMEOUT (to the ``clk`` domain) and a read of
+       CRC_ERRORS (from it) offered in cycle r: both accepted, the read 0,
+       the write read back
+   * - register write and read in the first ``clk_axi`` cycle after
+       ``axi_rst_n`` rises
+     - ``reset_first``, ``reset_random_*``, ``resets`` (read only)
+     - a write of SCRATCH and a read of LINK_CFG offered at once: both
+       accepted with OKAY, LINK_CFG at its reset value, SCRATCH read back
+   * - traffic in the first cycle after ``rst_n`` ends
+     - ``reset_first``, ``reset_random_*``
+     - the transmit layers offer beat 0 from cycle r and the far ends raise
+       ``phy_link_up`` and send beat 0 in cycle r + 5, the first cycle in
+       which ``phy_rx`` is taken: the beat offered when ``txl_ready`` first
+       rises is taken and its flit arrives, the far end's first flit is
+       released and needs no NAK; ``txl_ready`` rises and data flits go out
+       within 60 cycles
+   * - traffic across the first cycle after ``axi_rst_n`` ends
+     - ``reset_first``, ``resets``
+     - the links run on through it with no flit lost
+   * - ``rst_n`` at its minimum length, alone, random start
+     - ``reset_random_rst_first_p0``, ``reset_random_rst_first_p1``
+     - from a random state (``+verilator+rand+reset+2``, a seed per run)
+       with both resets high: ``rst_n`` for 16 cycles, then ``axi_rst_n``
+       for 4 ``clk_axi`` cycles; the ``clk`` side is judged from f + 5, the
+       AXI side from the first edge that samples ``axi_rst_n`` low; every
+       register at its reset value afterwards, then traffic
+   * - ``axi_rst_n`` at its minimum length, alone, random start
+     - ``reset_random_axi_first_p0``, ``reset_random_axi_first_p1``
+     - as above with ``axi_rst_n`` first
+   * - both at their minimum lengths together, random start
+     - ``reset_random_both_p0``, ``reset_random_both_p1``
+     - both from the same cycle; as above
+   * - each reset starting in each ``clk`` cycle of a ``clk_axi`` period,
+       during a register access that crosses between the clocks
+     - ``reset_cross``
+     - ``rst_n``, ``axi_rst_n`` and both, each starting 0 to 7 ``clk``
+       cycles after a LINK_CFG write (ENABLE 0, ``clk_axi`` to ``clk``) or
+       a CRC_ERRORS read (``clk`` to ``clk_axi``) is offered, both phases
+       four times over the access; and ``rst_n`` starting in either phase
+       with the access offered 2 to 14 cycles later, while it holds: 76
+       cases. ``rst_n`` alone must not cut the access; a read returns the
+       old count or, cleared, 0. After
+       ``rst_n`` alone the written ENABLE 0 holds in the link
+       (LINK_STATUS inactive after the PHY retrains); after ``axi_rst_n``
+       LINK_CFG is 0x801 and the link is active, whether or not the write
+       got through. Counters match the far end's after every case
+   * - the march and ``rst_n`` or ``axi_rst_n``
+     - ``resets``
+     - MBIST_STATUS kept by ``axi_rst_n``, cleared by ``rst_n``
+
+Retry-buffer enables
+--------------------
+
+The macro model (``tb/models/fakeram_256x128.sv``) counts for each macro the
+cycles in which it is enabled for a write, for a read, and with an unknown
+enable or write enable. Every run, at its end, compares the counts outside
+memory-test mode with the traffic seen on ``phy<n>_tx``: the writes of each
+macro of link n must lie between the beats of new data flits sent and that
+number plus 8 for each time the link stopped being active (a reset, a link
+drop, ENABLE cleared), and the reads between the replayed beats sent and the
+same margin; no enable may be unknown. A macro enabled in an idle cycle
+therefore fails the run, as the mutant with the enable stuck at 1 does in
+every run that passes traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - what is judged
+   * - enabled only for a write or a used read, in functional use
+     - every run (the check is at the end of each)
+     - as above
+   * - the march enables each macro only for its operations
+     - ``march_enables``
+     - from START to DONE and 16 cycles on, each of the 32 macros is
+       enabled for exactly 2,560 writes and 2,560 reads
