@@ -102,7 +102,7 @@ module top_mbist #(
   end
 
   always_ff @(posedge clk) begin
-    cmd_we      <= !paired || second;
+    cmd_we      <= paired ? second : (element == 3'd0);
     cmd_addr    <= descending ? ~count : count;
     cmd_checker <= background;
     if (element == 3'd1 || element == 3'd3) begin
