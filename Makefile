@@ -47,7 +47,7 @@ d2d_top_GDS = $(CELL_GDS) $(BUILD)/d2d_link/6_final/d2d_link.gds
 # reads the final stage.
 d2d_top_FINAL_VARS = -D stage=6_final
 
-FLOW_LIBRARY = $(filter-out flow/lib/eco.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_LIBRARY = $(filter-out flow/lib/eco.tcl flow/lib/handoff.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 # A stage is redone when the sum of its inputs' content changes. The sum file
 # is rewritten only then, so make's dates follow content, not touches.
@@ -224,3 +224,4 @@ FORCE:
 .PHONY: synth floorplan place final early ci-flow model bench checks clean d2d_link-eq d2d_link-views FORCE
 include ci.mk
 include signoff.mk
+include views.mk

@@ -1,6 +1,6 @@
 # checks run on every landing, in order; each step is counted, none stops the rest
 CI_OUT = $(BUILD)/ci
-CI_STEPS = pytest unit-retry-buffer unit-link unit-top lock signoff-link signoff-top flow early-link early-top floorplan
+CI_STEPS = pytest unit-retry-buffer unit-link unit-top lock signoff-link signoff-top flow early-link early-top floorplan pins
 
 ci:
 	@mkdir -p $(CI_OUT)

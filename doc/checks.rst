@@ -48,6 +48,12 @@ Limits
    * - flat setup and hold WNS
      - not negative in any mode or corner
      - ``flat_timing.py``
+   * - pin edge and layer
+     - as the floorplan plans
+     - ``check_pins.py``
+   * - read-return pin heights
+     - equal within 1 nm
+     - ``check_pins.py``
 
 Scan shift
 ----------
@@ -133,6 +139,12 @@ Each run must end with ``BENCH PASS``. The plain run must print
 in exactly the macro that its plusargs name, as printed by the macro model.
 The bench itself checks that ``MBIST_STATUS`` flags that macro and address.
 
+With ``--mbist-map`` and the top's memory-test map, the script names the
+flagged macro by its FAIL_MACRO number, 4n + k for macro k of link n, with
+its retry buffer rows, word bits and outline. It fails if the map gives
+another instance for that number than the one in which the stuck bit was
+armed. Without the option it runs as before.
+
 Floorplan figures
 -----------------
 
@@ -158,6 +170,19 @@ instances is taken as the top.
 
 The plan's channels are 10 um between partitions and at the west and east
 edges, and 12 um on the north side. A gap within 1 nm of the limit passes.
+
+Pin order
+---------
+
+``check_pins.py`` reads the partition's pin table (``--partition``) and
+optionally the top's (``--top``), each either as the CSV that
+``pin_order.py`` writes or as a DEF. The rules are given in the integration
+notes, section "Pins". The script fails on a pin with no planned edge, a pin
+on another edge or layer than planned, a read-return bit whose input and
+output lie at different heights, a top read-return pin away from the
+partition's height, and a link whose PHY pins do not share one x offset from
+the partition's. It prints the offset of each link as
+``FIGURE phy_offset_um_link<n>``.
 
 Flat timing
 -----------

@@ -4,48 +4,76 @@ Integration notes
 Hershey-D2D is delivered as the top ``d2d_top`` with eight copies of the
 hardened partition ``d2d_link``. Chip integration places ``d2d_top`` along
 the die's south edge with the PHYs abutting it, and the fabric, transmit
-layer, register and test interfaces to the north. The views named below are
-built by ``make final`` and ``make d2d_link-views`` under ``build/``.
+layer, register and test interfaces to the north.
 
 Views
 -----
+
+``make views`` writes the hand-off views of both levels from their final
+layouts (the partition's ``6_final`` and the top's ``7_eco``) into
+``build/views/d2d_link/`` and ``build/views/d2d_top/``. The variable
+``VIEWS_OUT`` moves the ``build/views`` folder. The views follow the content
+of the final layouts rather than the stages' rules, so ``make views`` lays out
+only a level whose final layout is missing. After a change to the design,
+``make d2d_top-eco`` must be run first, which lays out both levels.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - partition
-     - top
+     - file
+     - written from
    * - layout
-     - ``build/d2d_link/6_final/d2d_link.gds``
-     - ``build/d2d_top/6_final/d2d_top.gds``
+     - ``<level>.gds``
+     - the final GDS, copied
    * - abstract
-     - ``build/d2d_link/6_final/d2d_link.lef``
-     -
+     - ``<level>.lef``
+     - the partition's final abstract, copied; the top's final database
    * - timing
-     - ``build/d2d_link/6_final/d2d_link_{ss,tt,ff}.lib``
-     -
+     - ``<level>_{ss,tt,ff}.lib``
+     - the partition's final views, copied; the top's final database, one
+       corner a session
    * - netlist
-     - ``build/d2d_link/6_final/d2d_link.v``
-     - ``build/d2d_top/6_final/d2d_top.v``
+     - ``<level>.v``
+     - the final netlist, copied
    * - parasitics
-     - ``build/signoff/d2d_link/parasitics/``
-     - ``build/signoff/d2d_top/parasitics/``
+     - ``<level>_{ss,tt,ff}.spef``
+     - the final database, one corner a session
    * - constraints
-     - ``constraints/d2d_link/{func,mbist,shift,capture}.sdc``
-     - ``constraints/d2d_top/{func,mbist,shift,capture}.sdc``
+     - ``<level>_{func,shift,capture,mbist}.sdc``
+     - ``constraints/<level>/<mode>.sdc`` as read on the final database
+   * - pin order
+     - ``<level>_pins.csv``
+     - the final DEF
    * - scan map
-     - ``build/d2d_link/scan_map.tsv``
-     - ``build/d2d_top/scan_map.tsv``
+     - ``<level>_scan.csv``
+     - the final netlists
+   * - memory-test map
+     - ``<level>_mbist.csv``
+     - the final DEFs
 
-The partition's timing views were written one corner per session from an SDC
-without driving cells, so each corner's clock-to-output is its own. The
-abstract keeps the 20 um band along the north edge free of M6, and the top
-routes its switch buses there. The layout tool's abstract grows its
-obstructions until they merge, which covered each row of edge pins with one
-strip; ``flow/lib/abstract.py`` opens the 0.5 um strips along the pin rows
-(M6 west and east, M5 north) and puts back as obstructions only the
-partition's own metal there that is not a pin's shape.
+The timing views of both levels are written one corner per session from the
+flow's constraints without ``set_driving_cell``, so each corner's
+clock-to-output is its own and no port driver is folded into the arcs. The
+top's views read the partition's views as the model of each ``u_link<n>``.
+
+The mode constraints are read with the final netlist's names and written
+again, so every ``get_cells`` and ``get_pins`` of the sources is resolved to
+the instances it matched. Each file keeps its ``set_driving_cell`` lines.
+
+The parasitics hold coupling capacitances. The kit's extraction rules have a
+single model, so the three corners' SPEF files of a level are extracted alike
+and differ only in the rounding of a few values. The top's file covers the
+top's own wires, and the partition's file is read once for each
+``u_link<n>``.
+
+The partition's abstract keeps the 20 um band along the north edge free of
+M6, and the top routes its switch buses there. The layout tool's abstract
+grows its obstructions until they merge, which covers each row of edge pins
+with one strip. ``flow/lib/abstract.py`` opens the 0.5 um strips along the
+pin rows (M6 west and east and M5 north in the partition, and also M5 south
+at the top) and puts back as obstructions only the metal there that is not a
+pin's shape.
 
 Pins
 ----
@@ -61,6 +89,46 @@ At the top, the two fabric ports of a pair are interleaved bit by bit on the
 north edge, in a row centred between the two links' delivery pins, which lies
 over the pair's even link. ``rdret_in`` enters on the die's west
 edge and ``rdret_out`` leaves on its east edge at the partitions' heights.
+All pins are on M5 except the read-return pins, which are on M6.
+
+The pin order table of each level lists every signal pin, one row a pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``pin``
+     - port name, with its bit
+   * - ``bus``, ``bit``
+     - port name without the bit, and the bit (empty for a single pin)
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``side``
+     - the edge within 1 um of the pin shape, or ``none``
+   * - ``layer``
+     - metal layer of the pin shape
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape in the level's coordinates
+   * - ``order``
+     - position along its edge from 0, counted from the west end of the north
+       and south edges and from the south end of the west and east edges
+
+``scripts/check_pins.py`` holds a table, or a DEF, to these rules. Every pin
+must lie on its planned edge and layer, and ``rdret_in[i]`` and
+``rdret_out[i]`` must lie at the same height within 1 nm at each level. Given
+the top as well, it checks that the top's read-return pins lie at the
+partition's heights (the partitions stand on the die's south edge) and that
+each link's PHY pins lie at one x offset from the partition's. CI runs it on
+the placed partition (``make ci-pins``), and ``make check-pins`` runs it on
+both levels' tables.
+
+On the final layout of the last full run, the partition passes, and so do the
+top's sides, layers and PHY offsets. The top fails on the read-return heights:
+39 of the 288 bits lie one to five M6 tracks (0.064 to 0.32 um) from the
+partition's height, at both die edges alike, because the top's floorplan puts
+each port on the nearest free track. Such a bit needs a jog between the die
+edge and the partition.
 
 Clocks and resets
 -----------------
@@ -77,9 +145,29 @@ Test
 
 Scan chains shift with ``test_mode`` and ``scan_en`` high on ``clk`` at up to
 100 MHz. Scan port bit 8n+c is chain c of ``u_link<n>`` and bits 64 and up are
-the top's chains. ASAP7's scan flops have only an inverted output, so the
-data inverts at every flop. The scan map gives each chain's flops in shift
-order.
+the top's chains. ``scan_in[71]`` and ``scan_out[71]`` carry no chain. ASAP7's
+scan flops have only an inverted output, so the data inverts at every flop.
+
+The scan map gives each chain's flops in shift order. It is traced through
+the final netlist from each ``scan_in`` bit to its ``scan_out`` bit, through
+buffers and inverters, and the top's map runs on through the partition's
+netlist, so it lists every chain of the die. On the last full run both maps
+equal the order in which the flow stitched the chains: 6,655 flops in eight
+chains in the partition, and 59,444 flops in 71 chains in the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``chain``
+     - scan port bit of the level
+   * - ``position``
+     - place in the chain from 0, next to ``scan_in``
+   * - ``flop``
+     - instance name; at the top, a partition's flop is ``u_link<n>/<name>``
+   * - ``level``
+     - ``d2d_link`` or ``d2d_top``, the level that holds the flop
 
 Memory test runs with ``mbist_mode`` high and every link down. Software
 writes MBIST_CTRL.START, polls MBIST_STATUS until DONE, and reads FAIL,
@@ -106,9 +194,49 @@ retry word:
      - ``u_link<n>.u_retry_buffer.u_ram3.u_macro``
      - 511:384
 
+The memory-test map gives each macro's place beside its number. The top's
+map has one row for each of the 32 macros. The partition's has four rows,
+without ``fail_macro`` and ``link``, in the partition's coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``fail_macro``
+     - value of FAIL_MACRO, 4n + k
+   * - ``link``, ``macro``
+     - n and k
+   * - ``instance``
+     - ``u_link<n>/u_retry_buffer.u_ram<k>.u_macro`` at the top
+   * - ``rows``
+     - retry buffer rows held, ``0-255``, where row 4f + b holds beat b of
+       flit slot f
+   * - ``column``, ``word_bits``
+     - k, and the bits of the retry word in that column
+   * - ``orient``
+     - orientation of the macro
+   * - ``x_min_um`` to ``y_max_um``
+     - outline of the macro in the level's coordinates
+
+``scripts/netlist_mbist.py --mbist-map`` reads the top's map and names the
+macro that its fault run flagged, with its rows, bits and outline.
+
 Estimates
 ---------
 
 The macros have only a typical timing view, so every timing figure through
 them carries a 10% derate and rests on that view. Power and IR-drop figures
 take 4 mW for each macro and are estimates.
+
+The views that rest on the typical-only macro model are the SS and FF timing
+views of both levels, whose sessions read the macro's typical view at every
+corner. The top's timing views also rest on the partition's timing views in
+place of its netlist, so they are estimates beside flat timing across both
+levels. The top's abstract is written from a
+database that holds each partition as its abstract, so its obstructions over
+the partitions are as coarse as the partition's own. The top's parasitics
+are extracted with the partitions present only as their abstracts, so
+couplings from the top's wires to the partitions' metal are missing. The
+layouts, netlists, pin tables and both maps are taken from the final layouts
+as they are.

@@ -9,6 +9,7 @@ import shlex
 import sys
 from pathlib import Path
 
+from mbist_map import MACROS_PER_LINK, Unreadable, read_map
 from scan_shift import ROOT, CheckError, cell_models, module_names, simulate
 
 MAX_MBIST_CYCLES = 20000
@@ -59,7 +60,20 @@ def fault_of(words):
     return None if missing else values
 
 
-def judge(name, words, output):
+def name_flagged(name, fault, armed, table):
+    number = MACROS_PER_LINK * fault["mbist_fault_link"] + fault["mbist_fault_macro"]
+    row = table.get(number)
+    if row is None:
+        return [f"{name}: the map has no macro {number}"]
+    instance = row["instance"].replace("/", ".")
+    if not armed.endswith("." + instance):
+        return [f"{name}: the map names {row['instance']} for FAIL_MACRO {number}, but the stuck bit is in {armed}"]
+    print(f"{name}: FAIL_MACRO {number} is {row['instance']}, rows {row['rows']}, retry word bits {row['word_bits']}, "
+          f"at {row['x_min_um']} {row['y_min_um']} to {row['x_max_um']} {row['y_max_um']} um")
+    return []
+
+
+def judge(name, words, output, table=None):
     problems = []
     lines = [line.strip() for line in output.splitlines() if line.strip()]
     if not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in output:
@@ -86,6 +100,8 @@ def judge(name, words, output):
                                 f"u_ram{fault['mbist_fault_macro']} of u_link{fault['mbist_fault_link']}")
             else:
                 print(f"{name}: stuck bit in {armed[0][0]}, flagged by the bench")
+                if table is not None:
+                    problems += name_flagged(name, fault, armed[0][0], table)
     return problems
 
 
@@ -100,6 +116,7 @@ def main():
     parser.add_argument("--model", action="append", default=None, help="models that replace cells or macros")
     parser.add_argument("--work", default=str(ROOT / "build" / "scripts" / "netlist_mbist"))
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each run")
+    parser.add_argument("--mbist-map", help="the top's memory-test map, to name the flagged macro")
     args = parser.parse_args()
 
     # the flops start from a seeded random state, as in the sign-off gate runs, because the bench
@@ -121,7 +138,8 @@ def main():
         include = [f"+incdir+{ROOT / folder}" for folder in design["bench"].get("inc", [])]
         period = f"+period_ns={design['clocks'][0]['period_ns']}"
         files = cell_models(work / "cells", module_names(models), netlists) + models + netlists + bench
-    except (CheckError, OSError, KeyError, ValueError) as error:
+        table = read_map(args.mbist_map) if args.mbist_map else None
+    except (CheckError, Unreadable, OSError, KeyError, ValueError) as error:
         print(f"FAIL netlist_mbist: {error}")
         return 1
 
@@ -134,7 +152,7 @@ def main():
         except CheckError as error:
             problems.append(f"{name}: {error}")
             continue
-        problems += judge(name, words, output)
+        problems += judge(name, words, output, table)
 
     for problem in problems:
         print(f"FAIL netlist_mbist: {problem}")

@@ -100,6 +100,7 @@ and the target installs it.
 | `make final` | both levels to GDS |
 | `make -j2 signoff` | both levels rebuilt from a clean checkout, the sign-off command at each (the partition's beside the top's layout), then the project's own checks; about two hours on 15 cores |
 | `make early`, `make checks` | constraint and floorplan checks on the placed design |
+| `make views` | hand-off views of both levels from their final layouts, under `build/views/` (integration notes) |
 
 `build/` holds every result and is never committed. Tool-specific
 commands live in `tools/`.
