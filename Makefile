@@ -215,6 +215,7 @@ bench:
 
 checks:
 	python3 scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --top-def $(BUILD)/d2d_top/2_floorplan/d2d_top.def
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

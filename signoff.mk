@@ -33,6 +33,7 @@ signoff: $(SIGNOFF_OUT)/d2d_link.status $(SIGNOFF_OUT)/d2d_top.status
 	python3 scripts/reset_xsim.py --top d2d_top --netlist $(TOP_NETLIST) --netlist $(LINK_NETLIST) --model $(MACRO_MODEL) --model tb/models/clock_gate_cell.sv --work $(SIGNOFF_OUT)/reset_top || status=1; \
 	python3 scripts/netlist_mbist.py --netlist $(TOP_NETLIST) --netlist $(LINK_NETLIST) --work $(SIGNOFF_OUT)/mbist || status=1; \
 	python3 scripts/measure.py --def $(BUILD)/d2d_link/6_final/d2d_link.def --netlist $(LINK_NETLIST) || status=1; \
+	python3 scripts/check_floorplan.py --top-def $(BUILD)/d2d_top/7_eco/d2d_top.def || status=1; \
 	python3 scripts/measure.py --def $(BUILD)/d2d_top/7_eco/d2d_top.def --netlist $(TOP_NETLIST) \
 	  --lef $(BUILD)/d2d_link/6_final/d2d_link.lef --partition d2d_link || status=1; \
 	python3 scripts/flat_timing.py --top-netlist $(TOP_NETLIST) --partition-netlist $(LINK_NETLIST) \

@@ -3,7 +3,6 @@ set block [stage_block]
 
 # row of partitions
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # scan twins
 puts "scan flops: [swap_scan_flops scan_en]"
@@ -14,11 +13,50 @@ for {set n 0} {$n < $partitions} {incr n} {
   if {$inst eq "NULL"} {
     fail "no partition u_link$n"
   }
-  set x [expr {$channel + $n * ($partition_width + $channel)}]
-  place_macro -macro_name u_link$n -location [list $x 0] -orientation R0 -exact
+  place_macro -macro_name u_link$n -location [list [partition_x $n] $strip] -orientation R0 -exact
   $inst setPlacementStatus LOCKED
 }
 puts "partitions: [check_macros] placed"
+
+# Tracks. Vertical layers keep the kit's offsets, which the partitions share
+# through their origins. The rows and the horizontal pitches do not divide
+# the strip alike, so each horizontal layer's offset is taken from a
+# partition pin on it.
+proc pin_track_offset {layer} {
+  set pitch [$layer getPitch]
+  set inst [[stage_block] findInst u_link0]
+  set origin_y [lindex [$inst getOrigin] 1]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $layer} {
+          return [expr {($origin_y + ([$box yMin] + [$box yMax]) / 2) % $pitch}]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set kit_tracks [open $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl]
+foreach line [split [read $kit_tracks] "\n"] {
+  if {![regexp {^make_tracks (\S+) (.*)$} $line -> layer_name options]} {
+    continue
+  }
+  set layer [layer_named $layer_name]
+  if {[$layer getDirection] eq "HORIZONTAL" && $layer_name ne "M2"} {
+    set offset [pin_track_offset $layer]
+    if {$offset ne ""} {
+      regsub -- {-y_offset \S+} $options "-y_offset [microns $offset]" options
+      puts "tracks: $layer_name from partition pins, y offset [microns $offset] um"
+    }
+  }
+  make_tracks $layer_name {*}$options
+}
+close $kit_tracks
 
 # taps and row halos
 tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo -halo_width_y $halo
@@ -117,6 +155,91 @@ for {set pair 0} {$pair < $partitions / 2} {incr pair} {
   place_port_row $woven M5 north [expr {$middle - $reach}] [expr {$middle + $reach}]
 }
 require_ports_placed
+
+# Phy port buffers. Each phy port meets one buffer of the top in the south
+# strip, right under its partition pin and over its die pin, on one of three
+# rows so that neighbours at the pins' pitch do not collide.
+set strip_master [lindex [masters_matching BUFx2_ASAP7_75t_R] 0]
+set site_width [$site getWidth]
+set buffer_sites [expr {[$strip_master getWidth] / $site_width}]
+set strip_rows {}
+set row_orient [dict create]
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$y in [list [dbu [expr {3 * $row_height}]] [dbu [expr {6 * $row_height}]] [dbu [expr {9 * $row_height}]]]} {
+    lappend strip_rows $y
+    dict set row_orient $y [$row getOrient]
+  }
+}
+if {[llength $strip_rows] != 3} {
+  fail "the strip has [llength $strip_rows] buffer rows, not 3"
+}
+
+set taken [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMin] in $strip_rows} {
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      dict set taken [$box yMin],[expr {$x / $site_width}] 1
+    }
+  }
+}
+
+proc strip_spot {center} {
+  global taken strip_rows site_width buffer_sites
+  set ideal [expr {round(double($center) / $site_width - $buffer_sites / 2.0)}]
+  for {set distance 0} {$distance < 200} {incr distance} {
+    foreach shift [list $distance [expr {-$distance}]] {
+      foreach y $strip_rows {
+        set start [expr {$ideal + $shift}]
+        set free 1
+        for {set i 0} {$i < $buffer_sites} {incr i} {
+          if {[dict exists $taken $y,[expr {$start + $i}]]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          for {set i 0} {$i < $buffer_sites} {incr i} {
+            dict set taken $y,[expr {$start + $i}] 1
+          }
+          return [list [expr {$start * $site_width}] $y]
+        }
+      }
+    }
+  }
+  fail "no strip site near [microns $center] um"
+}
+
+set strip_count 0
+foreach bterm [ports_matching {phy*}] {
+  set net [$bterm getNet]
+  set pin_x [lindex [partition_pin_position $bterm x] 0]
+  set partition_iterm ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $partition} {
+      set partition_iterm $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block $strip_master strip_buffer_$strip_count]
+  set inner [odb::dbNet_create $block strip_net_$strip_count]
+  $partition_iterm disconnect
+  $partition_iterm connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set spot [strip_spot $pin_x]
+  $buffer setOrient [dict get $row_orient [lindex $spot 1]]
+  $buffer setLocation {*}$spot
+  $buffer setPlacementStatus FIRM
+  incr strip_count
+}
+global_connect
+puts "strip buffers: $strip_count"
 
 check_supplies 1
 save_stage $::env(DESIGN)

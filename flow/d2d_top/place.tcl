@@ -8,7 +8,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set rows {}
 foreach row [$block getRows] {
   set y [lindex [$row getOrigin] 1]
-  if {$y >= [dbu [expr {$partition_height + $halo}]]} {
+  if {$y >= [dbu [expr {$strip + $partition_height + $halo}]]} {
     lappend rows [list $y $row]
   }
 }
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^u_middle_(in|out)bound\.} $name]} {
     dict lappend groups [expr {$die_width / 2}] $inst
   } elseif {[regexp {^gen_row\\?\[(\d+)\\?\]\.u_pair_(in|out)bound\.} $name -> pair]} {
-    dict lappend groups [expr {$channel / 2 + (2 * $pair + 1) * ($partition_width + $channel)}] $inst
+    dict lappend groups [pair_middle $pair] $inst
   }
 }
 dict for {middle registers} $groups {
@@ -41,10 +41,10 @@ foreach inst [$block getInsts] {
 # scan chains by location
 source [file join $flow_dir scan.tcl]
 
-# The phy ports lie on the partitions' own pins at the die edge, so a
-# buffer on those nets would sit in a channel and pull the wire across a
-# partition and back.
-set_dont_touch [get_nets -of_objects [get_ports phy*]]
+# The phy ports have their buffers in the strip already, and the nets from
+# the die pins to them stay as they are.
+set phy_nets [get_nets -of_objects [get_ports phy*]]
+set_dont_touch $phy_nets
 
 # Every other port that switches meets a buffer: inputs drive one, outputs
 # are driven by one. The fabric outputs come straight from an inverter after

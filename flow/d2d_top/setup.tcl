@@ -19,16 +19,35 @@ set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
 set partitions 8
 
-# Channels come in steps of 0.432 um, eight sites and nine M5 pitches, so that
-# every partition keeps its own site and track grid.
+# Partition origins sit on the top's site and vertical track grid, whose
+# common step is 1.728 um (the site and the M3, M5 and M7 pitches), so that
+# every partition's pins lie on the top's tracks. Side channels are six steps,
+# and the west and east margins take what the die width leaves, in steps.
 set site [[lindex [masters_matching TAPCELL_ASAP7_75t_R] 0] getSite]
-set channel [snap 10.0 [microns [expr {8 * [$site getWidth]}]]]
-set north_channel [snap 12.0 [microns [$site getHeight]]]
-set die_width [expr {($partitions + 1) * $channel + $partitions * $partition_width}]
-set die_height [expr {$partition_height + $north_channel}]
+set step [shared_step [$site getWidth] [dbu [shared_step [[layer_named M5] getPitch] [[layer_named M7] getPitch]]]]
+set channel [expr {6 * $step}]
+set die_width_limit 1500.0
+set margin [snap_down [expr {($die_width_limit - $partitions * $partition_width - ($partitions - 1) * $channel) / 2}] $step]
+set die_width [expr {2 * $margin + $partitions * $partition_width + ($partitions - 1) * $channel}]
+
+# The south strip holds the phy port buffers under the partitions; the north
+# channel takes the rows left under the die height limit.
+set row_height [microns [$site getHeight]]
+set strip [expr {18 * $row_height}]
+set die_height_limit 150.92
+set north_channel [snap_down [expr {$die_height_limit - $strip - $partition_height}] $row_height]
+set die_height [expr {$strip + $partition_height + $north_channel}]
 set halo 1.08
 
-# The partitions' abstracts leave a strip along the die's south edge open
+proc partition_x {n} {
+  return [expr {$::margin + $n * ($::partition_width + $::channel)}]
+}
+
+proc pair_middle {pair} {
+  return [expr {[partition_x [expr {2 * $pair + 1}]] - $::channel / 2}]
+}
+
+# The partitions' abstracts leave a strip along their south edge open
 # below M5, and global routing took it as a detour around the pair middles,
 # which detailed routing could not close. Obstructions shut it while routing.
 proc close_south_strip {} {
