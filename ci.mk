@@ -1,6 +1,6 @@
 # checks run on every landing, in order; each step is counted, none stops the rest
 CI_OUT = $(BUILD)/ci
-CI_STEPS = pytest unit-retry-buffer unit-link unit-top lock signoff-link signoff-top flow early-link early-top floorplan pins
+CI_STEPS = pytest unit-retry-buffer unit-link unit-top bench lock signoff-link signoff-top flow early-link early-top floorplan pins
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -15,6 +15,9 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-bench:
+	TB_OUT=$(CI_OUT)/tb bash tb/run.sh
 
 ci-pytest:
 	python3 -m pytest -q tests/model tests/checks tests/scripts

@@ -41,15 +41,8 @@
       "+test=mbist",
       "+test=mbist_fault +mbist_fault_link=5 +mbist_fault_macro=2 +mbist_fault_addr=77 +mbist_fault_bit=100 +mbist_fault_value=1",
       "+test=axi",
-      "+test=march_enables",
       "+test=reset_first",
-      "+test=reset_cross",
-      "+test=reset_random +label=reset_random_both_p0 +reset_order=both +reset_phase=0 +verilator+rand+reset+2 +verilator+seed+101",
-      "+test=reset_random +label=reset_random_both_p1 +reset_order=both +reset_phase=1 +verilator+rand+reset+2 +verilator+seed+102",
-      "+test=reset_random +label=reset_random_rst_first_p0 +reset_order=rst_first +reset_phase=0 +verilator+rand+reset+2 +verilator+seed+103",
-      "+test=reset_random +label=reset_random_rst_first_p1 +reset_order=rst_first +reset_phase=1 +verilator+rand+reset+2 +verilator+seed+104",
-      "+test=reset_random +label=reset_random_axi_first_p0 +reset_order=axi_first +reset_phase=0 +verilator+rand+reset+2 +verilator+seed+105",
-      "+test=reset_random +label=reset_random_axi_first_p1 +reset_order=axi_first +reset_phase=1 +verilator+rand+reset+2 +verilator+seed+106"
+      "+test=reset_cross"
     ]
   },
   "spec": "doc/interface.rst",

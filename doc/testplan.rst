@@ -7,8 +7,9 @@ the list in ``tb/run.sh`` as one simulation. A run is named by its test
 ``+label=NAME``; its log is ``<label>.log`` in the output folder
 (``TB_OUT``, default ``build/tb``). ``TB_LIST`` names another file list, such
 as one that points at a mutated copy of an RTL file. A run passes when its log
-ends with ``BENCH PASS`` and has no ``BENCH FAIL`` line. Sign-off runs the
-same list from the design files.
+ends with ``BENCH PASS`` and has no ``BENCH FAIL`` line. Sign-off takes at
+most 12 runs, so its list in the design files holds every run except the six
+``reset_random_*`` runs, which CI runs with the rest through ``tb/run.sh``.
 
 This plan lists which run covers each case of the reset requirements of the
 interface specification (section Resets) and of the retry-buffer enable rule
@@ -118,6 +119,6 @@ every run that passes traffic.
      - every run (the check is at the end of each)
      - as above
    * - the march enables each macro only for its operations
-     - ``march_enables``
+     - ``mbist``, ``mbist_fault``
      - from START to DONE and 16 cycles on, each of the 32 macros is
        enabled for exactly 2,560 writes and 2,560 reads
