@@ -18,15 +18,6 @@ set_false_path -setup -from [get_ports {test_mode scan_en mbist_mode}]
 # flow therefore repairs input hold here as if each input came 35 ps early.
 set_input_delay {*}$outside -min -35 [all_inputs -no_clocks]
 
-# At the top's global route the partitions' clock pins moved by up to 20 ps
-# against the top's mean arrival from where the tree builder's estimate put
-# them, and the phy hold at FF went from +17 to -7 ps on the transmit side
-# and from +20 to -4 ps on the receive side (run record "Top route to
-# GDS"). The phy paths have 130 ps of setup slack or more at SS, so they take
-# 65 ps of hold margin here, where the top can repair none of them.
-set_input_delay {*}$outside -min -65 [get_ports {phy_rx_* phy_link_up}]
-set_output_delay {*}$outside -min -65 [get_ports phy_tx_*]
-
 # At the top the transmit layer's valid and first bits pass a port buffer
 # before this pin, and the partition's registers were clocked up to 70 ps
 # ahead of the top's mean arrival at SS: txl_valid missed setup by 16 ps at
