@@ -14,8 +14,8 @@ set_false_path -setup -from [get_ports {test_mode scan_en mbist_mode}]
 # In the die, an input's hold is read from the top's early reference arrival
 # to this partition's late clock pin, and the 5% derates on the top's own
 # 300 ps of tree (FF) cost about 30 ps that the partition alone never sees.
-# The phy pins abut the die edge, so the top has no room to repair them. The
-# flow therefore repairs input hold here as if each input came 35 ps early.
+# The flow therefore repairs input hold here as if each input came 35 ps
+# early.
 set_input_delay {*}$outside -min -35 [all_inputs -no_clocks]
 
 # At the top the transmit layer's valid and first bits pass a port buffer
