@@ -12,13 +12,17 @@ Top-level delays
 ----------------
 
 The top's share of a partition port path is estimated at the slow corner
-(SS, RVT) with these figures:
+(SS, RVT) with these figures. The strip buffer and the clock figures are
+measured on the routed top of the closure run at SS with the flow's
+extraction; the others are the plan's estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - element
      - delay (ps)
+   * - strip buffer (BUFx2) and its wire to a phy pin
+     - 27 to 32 (measured)
    * - port buffer (BUFx4) into 4 fF
      - 40
    * - register clock to output (DFFHQNx1) into 4 fF
@@ -33,14 +37,30 @@ The top's share of a partition port path is estimated at the slow corner
      - 230
    * - clock alignment between the two levels
      - 30
+   * - 5% OCV on the top's own share of the tree (465 to 483 ps to a
+       partition pin)
+     - 23
 
 The alignment allowance covers the difference between the partition's mean
-clock arrival and the top's. Sign-off holds registers on port paths within 30
-ps of the mean at each level, so the two means can differ by that much once
-the top's tree is balanced to the partition's insertion delay.
+clock arrival and the top's. The partition's registers lie 254 to 300 ps
+after its clock pin (mean 286 ps), and the top reaches the partition pins
+at 465 to 483 ps against a mean of 746 ps at its own registers, so the
+partition's registers sit 5 to 24 ps after the top's mean. Sign-off holds
+registers on port paths within 30 ps of the mean at each level, which is the
+allowance kept. The tree parts the die's halves near its root, so a port
+path shares little of its clock path with the mean-arrival reference, and
+the 5% derates on the top's share cost a further 23 ps.
 
 Partition budgets
 -----------------
+
+A partition budget is the top's budget, or the top's own register path,
+plus the top's buffer and wire, the clock alignment of 30 ps and 23 ps of
+OCV. Only the phy budgets follow that sum in the constraints. The others were
+set before the OCV term was counted and stand 23 ps looser than the sum; the
+top's own timing and the flat timing, which see the real clock arrivals and
+derates, are what hold those interfaces (the closure run record gives their
+slacks), and the partition's constraints keep the earlier figures.
 
 .. list-table::
    :header-rows: 1
@@ -49,68 +69,75 @@ Partition budgets
      - reaches, at the top
      - top's budget
      - top's own delay
-     - input
-     - output
+     - derived
+     - constrained (input, output)
    * - ``phy_*``
-     - die edge, abutted
+     - strip buffer under the pin, then the die edge
      - 311
-     - 10 (pin and wire) + 30
-     - 351
-     - 351
+     - 29 + 30 + 23
+     - 393
+     - 393, 393
    * - ``txl_*``
      - top port across the north channel
      - 400
-     - 40 + 5 + 30
-     - 475
-     - 475
+     - 40 + 5 + 30 + 23
+     - 498
+     - 475, 475
    * - ``rdret_*``
      - neighbour's register, or a top port, across a 10 um channel
      - 445
-     - 40 + 5 + 30
-     - 520
-     - 520
+     - 40 + 5 + 30 + 23
+     - 543
+     - 520, 520
    * - ``dlv_grant``
      - switch owner register
      -
-     - 96 + 110 + 30
+     - 96 + 110 + 30 + 23
+     - 259
      - 240
-     -
    * - ``dlv_*`` outputs
      - switch output register through the select tree
      -
-     - 110 + 230 + 30 + 30
-     -
+     - 110 + 230 + 30 + 30 + 23
+     - 423
      - 400
    * - ``rst_n``, ``cfg_*``, ``mbist_cmd_*``
      - pair register of the row pipeline or reset pipeline
      -
-     - 96 + 110 + 30
+     - 96 + 110 + 30 + 23
+     - 259
      - 240
-     -
    * - ``evt_*``, ``status_*``, ``mbist_fail``
      - pair register of the row pipeline
      -
-     - 110 + 30 + 30
-     -
+     - 110 + 30 + 30 + 23
+     - 193
      - 170
    * - ``test_mode``, ``scan_en``, ``mbist_mode``
      - top port, distributed along the row
      - 200
-     - 40 + 200 + 30
+     - 40 + 200 + 30 + 23
+     - 493
      - 470
-     -
    * - ``scan_in``, ``scan_out`` at speed
      - top port, distributed along the row
      - 200
-     - 40 + 200 + 30
-     - 470
-     - 470
+     - 40 + 200 + 30 + 23
+     - 493
+     - 470, 470
    * - ``scan_in``, ``scan_out`` in shift
      - top port, distributed along the row
      - 4000
-     - 40 + 200 + 30
-     - 4270
-     - 4270
+     - 40 + 200 + 30 + 23
+     - 4293
+     - 4270, 4270
+
+The phy pins are driven by the strip's BUFx2, and their minimum delays are 0
+like every other pin's. The partition's flow repairs every input's hold 35
+ps early; the phy pins took 65 ps while the top could not repair the abutted
+nets, and take 35 ps since the strip holds buffers where the top repairs
+hold. That took 3,508 cells out of each partition (43,316 to 39,808 placed)
+and added 337 hold cells in the strip.
 
 The ``dlv_valid`` and ``dlv_stack`` outputs set the switch's select, which
 fans out to 1,024 multiplexers. The other delivery outputs share the budget

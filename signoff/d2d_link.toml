@@ -17,9 +17,9 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "phy_*"
-input_ns = [0.0, 0.351]
-output_ns = [0.0, 0.351]
-driver = "BUFx4_ASAP7_75t_R"
+input_ns = [0.0, 0.393]
+output_ns = [0.0, 0.393]
+driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]

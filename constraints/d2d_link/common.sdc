@@ -15,15 +15,19 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # The RVT buffer is taken where that flavour is loaded, since a run may read only some flavours.
 set port_driver [get_name [lindex [concat [get_lib_cells -quiet */BUFx4_ASAP7_75t_R] [get_lib_cells */BUFx4_ASAP7_75t_*]] 0]]
 set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+
+# the phy pins are driven by the top's strip buffers
+set strip_driver [get_name [lindex [concat [get_lib_cells -quiet */BUFx2_ASAP7_75t_R] [get_lib_cells */BUFx2_ASAP7_75t_*]] 0]]
+set_driving_cell -lib_cell $strip_driver -pin Y [get_ports {phy_rx_* phy_link_up}]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # physical layer, south edge
-set_input_delay {*}$outside -max 351 [get_ports {phy_rx_* phy_link_up}]
+set_input_delay {*}$outside -max 393 [get_ports {phy_rx_* phy_link_up}]
 set_input_delay {*}$outside -min 0 [get_ports {phy_rx_* phy_link_up}]
-set_output_delay {*}$outside -max 351 [get_ports phy_tx_*]
+set_output_delay {*}$outside -max 393 [get_ports phy_tx_*]
 set_output_delay {*}$outside -min 0 [get_ports phy_tx_*]
 
 # transmit layer, north edge
