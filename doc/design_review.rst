@@ -195,3 +195,89 @@ them: ACKs are taken in every receiver state, and a receiver that drops a
 duplicate sends an ACK at once. A receiver whose far end sends only
 control flits may stay in WAIT after a corrupted one, which is harmless
 because ACKs are taken in WAIT.
+
+Changes after the first full pass
+---------------------------------
+
+The first whole sign-off run of the top failed on four causes, and the plan
+changed at each of them. A further reading of those changes gave cases C1 to
+C8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The partition is 102 steps of 1.728 um wide, but with 9.94 um
+       channels the step from one partition to the next is a whole number of
+       no pitch, so seven partitions' pins lie 0.010 to 0.028 um off the
+       top's M3, M5 and M7 tracks and off the site grid, and every net to
+       them needs an off-track jog.
+     - high
+     - Partition origins on the 1.728 um step from the die origin, with
+       10.368 um side channels and 8.64 um margins; the top's M6 track offset
+       taken from a partition pin.
+     - ``check_floorplan.py --top-def`` in ``make checks`` and ``make
+       signoff``, seen to fail on ``tests/cases/floorplan/top_off_grid.def``
+       and on the floorplan of 209f2cf (six origins off the step); the top's
+       ``drc`` check.
+   * - C2
+     - The outline figures disagreed with each other (1,500.048 against
+       1,499.5 um wide).
+     - low
+     - The outline is at most 1,500 by 150.92 um (226,400 um2), the
+       specification's goal.
+     - ``die_area_um2`` goal at sign-off (1,499.904 by 150.66 um).
+   * - C3
+     - The strip's 8,216 buffers are half of the top's logic estimate and
+       the budgets left them out.
+     - low
+     - Placed cells counted by class at both levels.
+     - the closure run record's table of cells by class.
+   * - C4
+     - ``phy_rx_valid``, like ``phy_link_up``, was an unregistered input
+       that reached 512 beat qualifiers through logic.
+     - medium
+     - Both registered at their pins, qualifying the beat one stage later
+       with no added cycle; the inputs that still pass more than one gate
+       are listed with their reasons in the plan.
+     - the top's setup at SS on every partition input (sign-off ``slack``);
+       the bench's release (5 cycles) and NAK (8 cycles) figures; the table
+       of partition inputs in the plan (Port inputs registered at their
+       pins).
+   * - C5
+     - The skew aim was stated three ways (5% of the period, 20 ps, the
+       command's rule).
+     - low
+     - 20 ps is the tree's own aim at the partition pins; the limit is the
+       command's clocks rule.
+     - sign-off ``clocks`` at the top; the closure record's arrival spread.
+   * - C6
+     - A trunk on M7 along an east-west channel cannot be, since M7 is
+       vertical, and a trunk on M6 takes tracks the switch count left out.
+     - low
+     - A trunk on M6 with M7 drops, counted against the north channel.
+     - the top's global route with no overflow in the north channel.
+   * - C7
+     - Budgets re-derived only for the PHY would leave the delivery, grant,
+       configuration, MBIST and reset paths with a new clock offset and
+       about 13 ps of OCV against the partition's +15.8 ps.
+     - medium
+     - Every interface's budget re-derived from the top's, the top's buffer
+       and wire, the clock offset and 5% OCV on the top's share of the tree
+       (Port budgets).
+     - the partition's whole sign-off with the new budgets; flat timing at
+       both levels in every mode.
+   * - C8
+     - M7 is at its widest legal width and M8 and M9 are capped at 2.0 um,
+       so a 2.6 times cut in the top's drop cannot come from width.
+     - low
+     - Pitch and cut count carry the fix: M8 every 6.25 um, M9 every 25 um,
+       M7 every 2.72 um over the partitions.
+     - the top's ``ir`` check at 1.7%; the drop by layer before and after in
+       the closure run record.

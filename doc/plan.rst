@@ -165,12 +165,21 @@ none of the partition's M6 wires or straps, so the top's switch buses can use
 it.
 
 The die holds the eight partitions in a row, all in R0, because a mirrored
-copy would put its read-return input on the east. Channels are 10 um between
-partitions and at the die's west and east edges, and 12 um along the north
-side of the row, where the top's logic lies:
+copy would put its read-return input on the east. The partition is 176.256
+um wide, 102 steps of 1.728 um, the least common multiple of the 0.054 um
+site and the M3, M5 and M7 pitches (0.036, 0.048 and 0.064 um). Each
+partition's origin lies on that step from the die origin, so every partition
+pin is on the top's vertical tracks and sites, and the top's M6 track offset
+is taken from a partition pin, since the rows and the horizontal pitches do
+not divide the strip alike. Side channels are six steps (10.368 um), and the
+west and east margins take what the width limit leaves, five steps (8.64 um).
+A strip of 18 rows (4.86 um) along the south edge holds one buffer of the top
+for each of the 8,216 phy ports, on three rows under the partition pins, and
+the north channel takes the 44 rows left under the height limit:
 
-* width: 8 x 176 + 9 x 10 = 1,498 um
-* height: 133 + 12 = 145 um
+* width: 2 x 8.64 + 8 x 176.256 + 7 x 10.368 = 1,499.904 um
+* height: 4.86 + 133.92 + 11.88 = 150.66 um (225,976 um2 against the
+  specification's 226,400)
 
 Each pair's two fabric ports are interleaved bit by bit on the north edge,
 in a row centred between the two links' delivery pins (which the partition
@@ -178,7 +187,7 @@ has on the west of its north edge), so each link's delivery bus runs about
 half the distance between those pins. The row lies over the even link, not
 at the mouth of the side channel, and is twice as long as its ports need
 tracks for, so that the switch's output registers and their hold cells
-spread along the north channel (run record "Top route to GDS"). The north channel offers 12 / 0.048 = 250
+spread along the north channel (run record "Top route to GDS"). The north channel offers 11.88 / 0.048 = 247
 M4 tracks, and the channel and the partitions' free bands (32 um) another 500
 M6 tracks, for the about 520 wires of a pair that cross any vertical line.
 The register block, the MBIST sequencer and the clock entry sit in the north
@@ -191,32 +200,87 @@ Power
 
 The partitions route on M1 to M6, with M1 rails and M5 and M6 straps and
 their supply pins on M6 outside the free band. The top routes on M1 to M7 and
-puts its mesh on M8 and M9, fed from power bumps on a 50 um pitch, reaching
-the partitions' M6 pins through M7. The static drop limit of 2.5% is shared
-as 0.8% in the partition and 1.7% at the top, because the drops of the two
+puts its mesh on M8 and M9, whose straps are its supply pins, reaching the
+partitions' M6 pins through M7. The static drop limit of 2.5% is shared as
+0.8% in the partition and 1.7% at the top, because the drops of the two
 levels add. Each macro is taken at 4 mW, an estimate, since the macros have
 only a typical view.
+
+A partition draws about 65 mW, 93 mA at 0.7 V. The sign-off analysis feeds
+that current into each of the partition's 26 M6 pins of a supply at the
+partition's middle, so it must run along 0.288 um of M6 (1.32 ohm/um) to the
+nearest V6 cuts, and from there up through M7, V7 and M8 to the M9 straps.
+On the first grid (M7 every 10.64 um, M8 1.6 um every 12.5 um, M9 every 50
+um) the flow's analysis of the same model read 28.2 mV (4.0%), and with one
+layer at a time made ideal the drop fell to 1.7 mV with M6 and barely moved
+with any other single layer: the M6 pins and the few straps that reach
+them carry it. M7 is at its widest legal width (0.544 um) and M8 and M9 are
+capped at 2.0 um, so pitch and cut count carry the fix:
+
+* M7 over the partitions every 2.72 um of each supply, which brings a V6
+  stack within 1.36 um of any point of a pin: 2.5 mA over 1.3 um of M6 is
+  about 4 mV. Alone it took the drop to 20.6 mV.
+* M8 at 2.0 um every 6.25 um (0.20 ohm/um), which halves the current of a
+  strap and its length between M9 straps.
+* M9 every 25 um, which halves again the distance that M8 carries it.
+
+With all three the flow's analysis reads 7.8 mV (1.1%) at the worst
+partition. Over the partitions M7 is then about 40% supply, which the top
+does not need there; in the channels the first M7 pitch stays.
 
 Clock tree
 ----------
 
-The clock enters at the north centre of the die. The top's tree reaches each
-partition's clock pin at an arrival that allows for the partition's own
-insertion delay, so registers on both sides of the read-return and switch
-paths see little skew. In the partition the macros are clocked about 35 ps
-ahead of their input registers. That meets their 50 ps input hold at FF
-without delay cells and gives the read path the same time.
+The clock enters at the north centre of the die. The partition's own tree
+puts its registers about 286 ps after its clock pin at SS (254 to 300 ps), so
+the top must reach each partition pin that much ahead of its own registers.
+The tree's own aim is 20 ps between the partition pins, so taken, and the
+top's registers at SS; the limit is the sign-off clocks rule, which keeps the
+registers of every port path within 30 ps or 5% of the period of the mean
+arrival and so takes in the partition's own spread of 14 ps at its port
+registers. The delivery paths close by placement and budget, not by skew.
 
-The top's tree is about 17 buffers and 400 ps deep at FF, and its first
-branch parts the die's halves, so a port path whose register lies in the
-other half from the mean-arrival reference shares almost none of its clock
-path with it: the 5% derates then cost it about 40 ps of hold at FF. The
-fabric outputs and the transmit-layer inputs take that as hold cells at the
-top, from the kit's delay cells; the phy pins, which abut the die edge,
-take it inside the partition, whose flow repairs their hold to 65 ps. The
-top repairs hold once, at global route, because the tree's routed wires
-move the partitions' clock pins by up to 20 ps from the estimate at which
-the tree was built.
+The plan's distribution is a balanced trunk along the north channel to one
+tap above each pair's middle, each tap driving its two partition pins and the
+pair's registers, with the tree builder building only the leaves under each
+tap. It was built by script (root at the die's middle, a repeater and a
+branch buffer each way, four taps; BUFx16f) on the floorplan of this plan,
+and judged after the tree at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - register arrival (ps)
+     - farthest port register from the mean
+     - hold after the tree, SS / FF
+   * - taps, the register clock gate as a leaf of a tap
+     - 751 to 946, mean 780
+     - 166 ps (clk_axi's registers a gate and a tree late)
+     - -264 / -152 ps
+   * - taps, the gate driven from the root through 15 delay buffers
+     - 751 to 777, mean 766
+     - 15 ps
+     - -95 / -86 ps; clk_axi 111 ps early at FF
+   * - taps, the gate driven from its branch through 3 delay buffers
+     - 751 to 866, mean 796
+     - 71 ps
+     - -164 / -129 ps
+   * - the tree builder on the whole clock (as built)
+     - 753 to 759, mean 756
+     - 3 ps
+     - -89 / -67 ps
+
+The tree builder balances gated and free branches only within a tree that it
+builds itself, and the register block's clock gate feeds 516 registers that
+must sit with the rest: every branch built apart came out a gate and a tree
+late, or, matched at SS with cells, 111 ps early at FF, where the trunk's
+wires do not speed up with the cells. The layout therefore keeps the tree
+builder's tree on the whole clock, with the partitions' views giving it
+their insertion delay. After routing its registers arrive between 728 and 780
+ps at SS. The top still repairs hold once, at global route, because the
+routed wires move the partitions' clock pins from the estimate at which the
+tree was built.
 
 Test
 ----
