@@ -11,10 +11,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.696 -pitch 4.32 -offset 1.188
+# M5 straps as wide as the partition's: on 0.12 um straps the via stacks to
+# the rails stood out of the strap at every rail, and the deck read each as a
+# bend (M5.AUX.3, 15,096 markers in the first 40 windows of the north
+# channel).
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 1.848 -pitch 4.32 -offset 1.188
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.544 -pitch 8.64 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.776 -pitch 10.64 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 10.0
+# M8 starts at the die's south edge: from an offset of 10 um the grid filled
+# the strip with two narrow straps 0.52 um apart, a spacing marker.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
