@@ -58,18 +58,22 @@ def check_rdret(level, rows):
 
 
 def check_top_against_partition(top, partition):
-    """The partitions sit on the die's south edge, so heights carry over as they are."""
+    """Every read-return bit at the partition's height plus one offset, the partitions' row height on the die."""
     problems = []
     inner = bus_heights(partition, "rdret_in")
     outer = bus_heights(top, "rdret_in")
-    if inner.keys() != outer.keys():
+    if inner.keys() != outer.keys() or not inner:
         problems.append(f"d2d_top: rdret_in has {len(outer)} bits, the partition's {len(inner)}")
     else:
-        off = [bit for bit in inner if abs(inner[bit] - outer[bit]) > SAME_UM]
+        first = sorted(inner, key=int)[0]
+        lift = outer[first] - inner[first]
+        off = [bit for bit in inner if abs(outer[bit] - inner[bit] - lift) > SAME_UM]
         if off:
             bit = sorted(off, key=int)[0]
             problems.append(f"d2d_top: {len(off)} rdret bits are not at the partitions' heights, first bit {bit} "
-                            f"({outer[bit]:.3f} um, the partition's {inner[bit]:.3f} um)")
+                            f"({outer[bit]:.3f} um, the partition's {inner[bit]:.3f} um and {lift:.3f} um)")
+        else:
+            print(f"FIGURE rdret_partition_height_um {lift:.3f}")
 
     # each link's PHY pins straight below the partition's, at one offset for the link
     partition_x = {row["pin"]: float(row["x_um"]) for row in partition if row["bus"].startswith("phy_") and row["x_um"]}

@@ -48,7 +48,7 @@ def test_top_passes():
      "d2d_link: 1 rdret bits leave at another height than they enter, first bit 1 (4.240 and 4.304 um)"),
     ("link_txl_south.def", None, "d2d_link: txl_data[0] is on south M5, planned north M5"),
     ("link.def", "top_rdret_off.def",
-     "d2d_top: 1 rdret bits are not at the partitions' heights, first bit 1 (4.304 um, the partition's 4.240 um)"),
+     "d2d_top: 1 rdret bits are not at the partitions' heights, first bit 1 (4.304 um, the partition's 4.240 um and 0.000 um)"),
     ("link.def", "top_phy_shifted.def",
      "d2d_top: the PHY pins of link 1 are not straight below its partition's (offsets 196.128 to 196.192 um)"),
 ])
