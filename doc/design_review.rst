@@ -262,7 +262,10 @@ C8.
        vertical, and a trunk on M6 takes tracks the switch count left out.
      - low
      - A trunk on M6 with M7 drops, counted against the north channel.
-     - the top's global route with no overflow in the north channel.
+       Three designed trunks were judged after the tree and none kept (plan,
+       Clock tree); the tree builder's tree stands.
+     - the top's global route with no overflow in the north channel, and
+       the closure record's table of the trunks.
    * - C7
      - Budgets re-derived only for the PHY would leave the delivery, grant,
        configuration, MBIST and reset paths with a new clock offset and
@@ -279,5 +282,5 @@ C8.
      - low
      - Pitch and cut count carry the fix: M8 every 6.25 um, M9 every 25 um,
        M7 every 2.72 um over the partitions.
-     - the top's ``ir`` check at 1.7%; the drop by layer before and after in
-       the closure run record.
+     - the top's ``ir`` check at 1.7% (1.14% in the release run); the drop
+       by layer before and after in the closure run record.

@@ -2,9 +2,13 @@ Integration notes
 =================
 
 Hershey-D2D is delivered as the top ``d2d_top`` with eight copies of the
-hardened partition ``d2d_link``. Chip integration places ``d2d_top`` along
-the die's south edge with the PHYs abutting it, and the fabric, transmit
-layer, register and test interfaces to the north.
+hardened partition ``d2d_link``. Chip integration places ``d2d_top``, 1,499.904
+by 150.66 um, along the die's south edge with the PHYs abutting its south
+edge, and the fabric, transmit layer, register and test interfaces to the
+north. The partitions stand in a row 4.86 um above the south edge, on a
+1.728 um step from the top's origin, with 10.368 um side channels, 8.64 um
+margins and an 11.88 um north channel. The 4.86 um strip under them holds
+one buffer of the top for each PHY port.
 
 Views
 -----
@@ -78,12 +82,13 @@ pin's shape.
 Pins
 ----
 
-The partition's PHY pins lie on the south edge and abut the die edge, so the
-top's PHY ports sit straight below them. The transmit-layer, delivery,
-configuration, event, MBIST and test pins lie on the north edge, with clock,
-reset and test pins in its middle. ``rdret_in[i]`` on the west edge and
-``rdret_out[i]`` on the east edge lie at the same height for every bit, so
-neighbouring partitions connect straight across the 10 um channel.
+The partition's PHY pins lie on its south edge. Each meets a BUFx2 of the
+top in the south strip, and the top's PHY port lies at the die edge below it.
+The transmit-layer, delivery, configuration, event, MBIST and test pins lie on
+the north edge, with clock, reset and test pins in its middle.
+``rdret_in[i]`` on the west edge and ``rdret_out[i]`` on the east edge lie at
+the same height for every bit, so neighbouring partitions connect straight
+across the side channel.
 
 At the top, the two fabric ports of a pair are interleaved bit by bit on the
 north edge, in a row centred between the two links' delivery pins, which lies
@@ -123,17 +128,23 @@ each link's PHY pins lie at one x offset from the partition's. CI runs it on
 the placed partition (``make ci-pins``), and ``make check-pins`` runs it on
 both levels' tables.
 
-On the final layout of the last full run, the partition passes, and so do the
-top's sides, layers and PHY offsets. The top fails on the read-return heights:
-39 of the 288 bits lie one to five M6 tracks (0.064 to 0.32 um) from the
-partition's height, at both die edges alike, because the top's floorplan puts
-each port on the nearest free track. Such a bit needs a jog between the die
-edge and the partition.
+On the route stage of the closure layout the partition passes, and so do
+the top's sides and layers. The top fails on positions: 57 of the 288
+read-return bits lie off the partition's heights (plus the partitions' 4.86
+um), and some PHY ports of six links lie up to 0.3 um off their partition
+pins, because the M5 and M6 straps at the die's edges take those tracks and
+the floorplan puts each port on the nearest free one. Such a pin needs a jog
+between the die edge and the partition.
 
 Clocks and resets
 -----------------
 
-``clk`` enters at the north centre. ``clk_axi_en`` must be driven high in
+``clk`` enters at the north centre. The tree builder's tree reaches each
+partition's clock pin ahead of the top's registers by the partition's own
+insertion delay (about 286 ps at SS, from its timing view): on the closure
+layout the partition pins see the clock at 465 to 483 ps at SS and the top's
+registers at a mean of 746 ps. The plan records the designed trunks that were
+tried and why the tree builder's tree is kept. ``clk_axi_en`` must be driven high in
 every second ``clk`` cycle by the die's clock controller, in phase with the
 AXI master's clock. ``rst_n`` must be held low for 16 ``clk`` cycles and
 ``axi_rst_n`` for 4 ``clk_axi`` cycles. The PHY must hold ``phy_link_up`` low
@@ -221,6 +232,23 @@ without ``fail_macro`` and ``link``, in the partition's coordinates.
 
 ``scripts/netlist_mbist.py --mbist-map`` reads the top's map and names the
 macro that its fault run flagged, with its rows, bits and outline.
+
+Budgets, supplies and power
+---------------------------
+
+The top's port budgets are those of the specification, and the partition's
+are derived from them in the budgets document. The phy pins' budget of 393
+ps counts the strip buffer and its wire (27 to 32 ps at SS), 30 ps of clock
+alignment and 23 ps of OCV on the top's share of the tree; the other
+partition budgets stand 23 ps looser than that sum, and the top's timing
+holds them.
+
+VDD and VSS are pins on the M9 straps, 1.6 um wide every 25 um for each
+supply, over the whole die. The grid assumes that every strap is fed along
+its length, as by bumps on it at the bump pitch: the static drop analysis
+feeds the straps whole. M8 runs 2.0 um straps every 6.25 um, and M7 straps
+every 2.72 um over the partitions reach their M6 supply pins. A partition
+draws about 65 mW on the bench's workload at TT.
 
 Estimates
 ---------

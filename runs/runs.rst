@@ -170,3 +170,30 @@ paths, causes and fixes.
      - 0
      - 0
      - 5,082 um2
+   * - 13
+     - d2d_top
+     - strip and grid, sign-off checks on the ECO stage, new partition
+     - +7.4 ps
+     - 0
+     - +6.0 ps
+     - 0
+     - 25
+     - 5,583 um2
+   * - 13
+     - d2d_link
+     - release run of 25839f3, SIGNOFF FAIL on the record row only; --release after the row: SIGNOFF PASS
+     - +11.0 ps
+     - 0
+     - +9.0 ps
+     - 0
+     - 0
+     - 5,823 um2
+   * - 13
+     - d2d_top
+     - release run of 25839f3 (deck: 217 markers inside two partitions)
+     - -19.8 ps
+     - -99.4 ps
+     - +10.0 ps
+     - 0
+     - 0
+     - 6,142 um2
