@@ -268,3 +268,31 @@ are extracted with the partitions present only as their abstracts, so
 couplings from the top's wires to the partitions' metal are missing. The
 layouts, netlists, pin tables and both maps are taken from the final layouts
 as they are.
+
+Pending items
+-------------
+
+The items below are open at the top, each with its figure from the release
+run of 25839f3. The sign-off file ``signoff/pending`` holds the same rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - setup at SS
+     - -19.8 ps on ``txl_valid`` and ``txl_first``, 13 endpoints
+     - about ten gate levels after those pins in the partition
+   * - minimum period
+     - 889.7 ps at the partition clock pins, 0.8 ps over
+     - the partition view's own minimum period
+   * - DRC
+     - 217 markers (M4.W.3, M4.S.2) inside link 4 and link 5
+     - at one place in the partition, not drawn by its own run's windows
+   * - pin positions
+     - 57 read-return bits and part of six links' PHY pins up to 0.3 um off
+     - straps at the die edges take those tracks
+   * - hold cells at the top
+     - 16,092 hold and delay cells
+     - clock skew across the die
