@@ -244,7 +244,13 @@ parasitics, corners, macros, ir (1.14% VDD, 0.87% VSS with each partition at
 slot until 19:15, was still running when this record was written, so the
 top's verdict line and the project's checks under ``make signoff`` are not in
 it. The project's checks were run by hand on the release build with the same
-commands as ``make signoff`` (see "Project checks" below).
+commands as ``make signoff``: scan shift passes at both levels (64 chains of
+834 to 835 flops and 7 of 886 to 887), the four-state reset passes at both
+levels, the netlist memory test takes 5,130 cycles and flags the fault in
+link 5 macro 2, the measures and the top grid check pass, and flat timing
+fails setup at SS by 3.7 ps in func, mbist and capture (hold +29.1 ps at SS
+and +9.0 ps at FF in every mode, shift included, with the register clock
+gate's test enable released).
 
 .. list-table:: release figures
    :header-rows: 1

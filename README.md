@@ -61,7 +61,7 @@ SIGNOFF PASS with 29 checks passed (27 minutes at 4 threads).
 | top hold, every mode and corner | 0 ps | +10.0 ps (FF) | release run |
 | top IR drop | at most 1.7% (share of 2.5%) | 1.14% VDD, 0.87% VSS (partitions at 64.1 mW) | release run |
 | top DRC | no marker | 217 markers in M4.W.3 and M4.S.2, inside link 4 and link 5 at one place; M5 bends gone (50,657 on 209f2cf) | release run |
-| flat timing, both levels, four modes | 0 ps | FLAT_TIMING | release run |
+| flat timing, both levels, four modes | 0 ps | func, mbist, capture: setup -3.7 ps at SS, hold +29.1 ps SS and +9.0 ps FF; shift: hold +29.1 ps SS and +9.0 ps FF (run by hand) | release run |
 | die outline | at most 226,400 um2 | 1,499.904 x 150.66 um, 225,976 um2 | release run |
 | partition outline | at most 23,605 um2 | 176.256 x 133.92 um, 23,604 um2 | release run |
 | cells, die | about 245,000 | 236,360 synthesized (8 x 26,989 + 20,448); 384,359 placed (8 x 40,959 + 56,687) | release run |
@@ -86,6 +86,8 @@ order and maps (`make views`), and the partition's record row.
 
 Open, each in `signoff/pending` or below with its figure:
 
+- flat timing: setup -3.7 ps at SS in func, mbist and capture (every mode's
+  hold passes, shift included);
 - the top's setup on `txl_valid` and `txl_first` (-19.8 ps at SS), inputs
   that still pass about ten gate levels in the partition, and the partition
   view's minimum period (889.7 ps, 0.8 ps over);
@@ -101,6 +103,17 @@ Open, each in `signoff/pending` or below with its figure:
   derivation (budgets document);
 - the top's row in `runs/signoff.csv`, which waits for a top that passes;
 - `signoff run --release` at the top, not run in the session of the release.
+
+## Release 1.0
+
+Release 1.0 is commit 25839f3 (tag `release-1.0`). Its `make -j2 signoff`
+from a clean checkout is recorded in "Closure of the top" (Release run). The
+partition passed every check but its record row and, with the row renewed,
+`signoff run --release` gave SIGNOFF PASS. The top is not signed off: it fails
+setup on two transmit-layer inputs, the deck's rules at one place inside two
+partitions, and its levels check, and its release run had not given its
+verdict line when this README was written. `signoff run --release` at the
+top was not run.
 
 ## Building and testing
 
