@@ -9,7 +9,7 @@ retry buffer in four `fakeram_256x128` macros. The top (`d2d_top`) pairs
 neighbouring links in a delivery switch with two 512-bit fabric ports per
 pair, and holds the AXI4-Lite register block, the event counters and the
 March C- MBIST sequencer. The design is 236,000 cells as synthesized and
-376,000 as placed (with port, strip, clock, hold and repair buffers), and 32
+384,000 as placed (with port, strip, clock, hold and repair buffers), and 32
 macros.
 
 <img src="runs/img/d2d_link_final.png" width="420" alt="routed d2d_link partition">
@@ -35,7 +35,7 @@ the partition's row in `runs/signoff.csv`. The documents are in `doc/`.
 
 **The design is not signed off.** In the release run the top `d2d_top`
 failed slack, drc and electrical (whose pending row no longer held anything)
-among the 28 checks that had finished, and passed the other 25; its timing
+among the 23 checks that had finished, and passed the other 20; its timing
 audit in capture mode was still running at 19:50, when this README was
 written, so the top's verdict line and the steps of `make signoff` after it
 are not in the record. Those steps (scan, reset, memory test, measures, grid
