@@ -228,7 +228,7 @@ gave:
        ``signoff run --release`` on the same build then gave SIGNOFF PASS with
        29 checks passed.
    * - d2d_top
-     - see below
+     - SIGNOFF FAIL, 25 passed, record open
      - slack: setup -19.8 ps at SS on ``txl_valid`` and ``txl_first`` (13
        endpoints, 99.4 ps in all) and min period -0.8 ps at the partition
        pins; drc: 177 M4.W.3 and 40 M4.S.2 markers, all inside link 4 and
@@ -236,14 +236,14 @@ gave:
        (max slew) no longer held anything; levels: the partition's report
        said FAIL.
 
-Passed at the top: lock, size, structure, design, equiv, rtl, bench,
+Passed at the top, among 25: lock, size, structure, design, equiv, rtl, bench,
 coverage, placement, gatesim, crossings, power, mutants, grid, lvs,
 parasitics, corners, macros, ir (1.14% VDD, 0.87% VSS with each partition at
-64.1 mW), and routing (no router marker, 5,025 s). The timing audit ran from
-18:12; three modes finished near 19:16 and capture, which waited for a free
-slot until 19:15, was still running when this record was written, so the
-top's verdict line and the project's checks under ``make signoff`` are not in
-it. The project's checks were run by hand on the release build with the same
+64.1 mW), and routing (no router marker, 5,025 s). The timing audit passed clocks,
+sdc, constrained and exceptions, and goals passed; the verdict was SIGNOFF
+FAIL with 25 passed, failing drc, slack, electrical and levels, with record
+open. The make run was stopped with the session before its own project
+checks, which were run by hand on the release build with the same
 commands as ``make signoff``: scan shift passes at both levels (64 chains of
 834 to 835 flops and 7 of 886 to 887), the four-state reset passes at both
 levels, the netlist memory test takes 5,130 cycles and flags the fault in

@@ -34,13 +34,12 @@ commits change only records, documents, the pending file, the pin check and
 the partition's row in `runs/signoff.csv`. The documents are in `doc/`.
 
 **The design is not signed off.** In the release run the top `d2d_top`
-failed slack, drc and electrical (whose pending row no longer held anything)
-among the 23 checks that had finished, and passed the other 20; its timing
-audit in capture mode was still running at 19:50, when this README was
-written, so the top's verdict line and the steps of `make signoff` after it
-are not in the record. Those steps (scan, reset, memory test, measures, grid
-and flat timing) were run by hand on the release build with the same
-commands. The link partition `d2d_link` passed 28 checks and
+gave SIGNOFF FAIL with 25 checks passed, failing slack, drc, electrical (whose
+pending row no longer held anything) and levels (the partition's report of
+that run said FAIL), with record open. The project's checks that `make
+signoff` runs after the verdicts (scan, reset, memory test, measures, grid and
+flat timing) were run by hand on the release build with the same commands,
+since the make run was stopped with the session. The link partition `d2d_link` passed 28 checks and
 failed only its record check, because its row in `runs/signoff.csv` still
 held the figures of 209f2cf; the row is renewed in 2188cf7 and the
 partition's `signoff run --release` on the release build gave
@@ -109,10 +108,10 @@ Open, each in `signoff/pending` or below with its figure:
 Release 1.0 is commit 25839f3 (tag `release-1.0`). Its `make -j2 signoff`
 from a clean checkout is recorded in "Closure of the top" (Release run). The
 partition passed every check but its record row and, with the row renewed,
-`signoff run --release` gave SIGNOFF PASS. The top is not signed off: it fails
-setup on two transmit-layer inputs, the deck's rules at one place inside two
-partitions, and its levels check, and its release run had not given its
-verdict line when this README was written. `signoff run --release` at the
+`signoff run --release` gave SIGNOFF PASS. The top is not signed off: SIGNOFF FAIL
+with 25 checks passed, failing setup on two transmit-layer inputs, the deck's
+rules at one place inside two partitions, a stale pending row and its levels
+check. `signoff run --release` at the
 top was not run.
 
 ## Building and testing
