@@ -1,6 +1,6 @@
 # checks run on every landing, in order; each step is counted, none stops the rest
 CI_OUT = $(BUILD)/ci
-CI_STEPS = pytest unit-retry-buffer unit-link unit-top bench lock signoff-link signoff-top flow early-link early-top floorplan pins
+CI_STEPS = pytest unit-retry-buffer unit-retry-choice unit-link unit-top bench lock signoff-link signoff-top flow early-link early-top floorplan pins
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -24,6 +24,9 @@ ci-pytest:
 
 ci-unit-retry-buffer:
 	bash tests/retry_buffer/run.sh
+
+ci-unit-retry-choice:
+	TEST_OUT=$(CI_OUT)/retry_choice bash tests/retry_choice/run.sh
 
 ci-unit-link:
 	bash tests/link_unit/run.sh

@@ -30,7 +30,6 @@ module link_retry_ctrl #(
 );
 
   localparam int         SEQ_BITS = $clog2(RETRY_DEPTH);
-  localparam logic [7:0] DEPTH    = RETRY_DEPTH[7:0];
 
   logic [7:0]      acked;
   logic [7:0]      outstanding;
@@ -69,7 +68,6 @@ module link_retry_ctrl #(
   logic [2:0][1:0] tag_beat;
 
   logic            boundary;
-  logic            idle;
   logic            read_gap;
   logic            issue_gap;
   logic            replay_wanted;
@@ -79,7 +77,6 @@ module link_retry_ctrl #(
   logic            replay_start;
   logic            fetch;
   logic [SEQ_BITS-1:0] write_seq;
-  logic [SEQ_BITS-1:0] fetch_seq;
   logic [1:0]      fetch_beat;
   logic            ctrl_now;
   logic [1:0]      ctrl_now_beat;
@@ -89,7 +86,22 @@ module link_retry_ctrl #(
   logic            replay_on_next;
   logic            replay_busy_next;
   logic            ctrl_busy_next;
-  logic [7:0]      next_outstanding;
+
+  // outputs of the two boundary choices, indexed by flit_start
+  logic [1:0]      choice_start_nak;
+  logic [1:0]      choice_start_ack;
+  logic [1:0]      choice_replay_try;
+  logic [1:0]      choice_replay_start;
+  logic [1:0]      choice_fetch;
+  logic [1:0][1:0] choice_fetch_beat;
+  logic [1:0]      choice_mem_ce;
+  logic [1:0][7:0] choice_mem_addr;
+  logic [1:0]      choice_nak_due_next;
+  logic [1:0]      choice_replay_req_next;
+  logic [1:0]      choice_replay_on_next;
+  logic [1:0]      choice_replay_busy_next;
+  logic [1:0]      choice_ctrl_busy_next;
+  logic [1:0]      choice_start_allowed;
 
   // window
   assign outstanding = next_seq - acked - 8'd1;
@@ -114,14 +126,10 @@ module link_retry_ctrl #(
   // a new or control beat waits two cycles after the last read, so the
   // sources never meet at the egress
   assign boundary  = !flit_open && !ctrl_busy && !replay_busy;
-  assign idle      = link_active && boundary && !flit_start;
   assign read_gap  = !in_valid && !ctrl_valid;
   assign issue_gap = !tag_valid[0] && !tag_valid[1];
 
   assign replay_wanted = replay_req || nak_replay || replay_on;
-  assign start_nak     = idle && nak_due && issue_gap;
-  assign replay_try    = idle && !nak_due && replay_wanted && read_gap;
-  assign start_ack     = idle && !nak_due && !replay_wanted && ack_due && issue_gap;
   assign restart       = nak_replay || replay_req;
 
   // next flit to replay, skipping flits retired meanwhile
@@ -140,45 +148,80 @@ module link_retry_ctrl #(
     end
   end
 
-  assign replay_start = replay_try && has_work;
-  assign fetch        = replay_start || replay_busy;
-  assign fetch_seq    = replay_start ? first_seq[SEQ_BITS-1:0] : replay_seq[SEQ_BITS-1:0];
-  assign fetch_beat   = replay_start ? 2'd0 : replay_count;
-
-  assign ctrl_now      = start_nak || start_ack || ctrl_busy;
   assign ctrl_now_beat = ctrl_busy ? ctrl_count : 2'd0;
 
-  // retry buffer port
   // new beats belong to the flit opened last, next_seq - 1
   assign write_seq = next_seq[SEQ_BITS-1:0] - {{(SEQ_BITS-1){1'b0}}, 1'b1};
 
-  always_comb begin
-    mem_ce   = link_active && (in_valid || fetch);
-    mem_we   = in_valid;
-    mem_addr = 8'd0;
-    if (in_valid) begin
-      mem_addr[SEQ_BITS+1:0] = {write_seq, in_beat};
-    end else begin
-      mem_addr[SEQ_BITS+1:0] = {fetch_seq, fetch_beat};
-    end
+  // The boundary choice, the retry buffer port and the next state, computed
+  // from registers for both values of flit_start. flit_start comes from
+  // txl_valid in this cycle and selects in the last gate, so that the
+  // transmit-layer inputs pass few levels before a register (design
+  // review C4; plan, "Port inputs registered at their pins").
+  for (genvar c = 0; c < 2; c++) begin : g_choice
+    link_retry_choice #(
+      .SEQ_BITS (SEQ_BITS),
+      .DEPTH    (RETRY_DEPTH)
+    ) u_choice (
+      .flit_start       (c == 1),
+      .link_active      (link_active),
+      .boundary         (boundary),
+      .nak_due          (nak_due),
+      .issue_gap        (issue_gap),
+      .read_gap         (read_gap),
+      .replay_wanted    (replay_wanted),
+      .ack_due          (ack_due),
+      .has_work         (has_work),
+      .first_seq        (first_seq[SEQ_BITS-1:0]),
+      .replay_seq       (replay_seq[SEQ_BITS-1:0]),
+      .replay_count     (replay_count),
+      .replay_busy      (replay_busy),
+      .replay_req       (replay_req),
+      .replay_on        (replay_on),
+      .nak_replay       (nak_replay),
+      .timeout          (timeout),
+      .rx_nak_request   (rx_nak_request),
+      .ctrl_busy        (ctrl_busy),
+      .ctrl_count       (ctrl_count),
+      .next_seq         (next_seq),
+      .acked            (acked),
+      .tag_pending      (tag_valid[0]),
+      .in_valid         (in_valid),
+      .write_seq        (write_seq),
+      .in_beat          (in_beat),
+      .start_nak        (choice_start_nak[c]),
+      .start_ack        (choice_start_ack[c]),
+      .replay_try       (choice_replay_try[c]),
+      .replay_start     (choice_replay_start[c]),
+      .fetch            (choice_fetch[c]),
+      .fetch_beat       (choice_fetch_beat[c]),
+      .mem_ce           (choice_mem_ce[c]),
+      .mem_addr         (choice_mem_addr[c]),
+      .nak_due_next     (choice_nak_due_next[c]),
+      .replay_req_next  (choice_replay_req_next[c]),
+      .replay_on_next   (choice_replay_on_next[c]),
+      .replay_busy_next (choice_replay_busy_next[c]),
+      .ctrl_busy_next   (choice_ctrl_busy_next[c]),
+      .start_allowed    (choice_start_allowed[c])
+    );
   end
 
-  // state after this cycle, for the ready of the next
-  assign nak_due_next     = !start_nak && (nak_due || rx_nak_request);
-  assign replay_req_next  = !replay_try && (replay_req || nak_replay || timeout);
-  assign replay_on_next   = replay_try ? has_work : replay_on;
-  assign replay_busy_next = replay_start || (replay_busy && replay_count != 2'd3);
-  assign ctrl_busy_next   = start_nak || start_ack || (ctrl_busy && ctrl_count != 2'd3);
-  assign next_outstanding = next_seq + {7'd0, flit_start} - acked - 8'd1;
-
-  assign start_allowed = next_outstanding < DEPTH
-                      && !nak_due_next
-                      && !replay_req_next
-                      && !replay_on_next
-                      && !replay_busy_next
-                      && !ctrl_busy_next
-                      && !fetch
-                      && !tag_valid[0];
+  assign start_nak        = choice_start_nak[flit_start];
+  assign start_ack        = choice_start_ack[flit_start];
+  assign replay_try       = choice_replay_try[flit_start];
+  assign replay_start     = choice_replay_start[flit_start];
+  assign fetch            = choice_fetch[flit_start];
+  assign fetch_beat       = choice_fetch_beat[flit_start];
+  assign mem_ce           = choice_mem_ce[flit_start];
+  assign mem_addr         = choice_mem_addr[flit_start];
+  assign mem_we           = in_valid;
+  assign nak_due_next     = choice_nak_due_next[flit_start];
+  assign replay_req_next  = choice_replay_req_next[flit_start];
+  assign replay_on_next   = choice_replay_on_next[flit_start];
+  assign replay_busy_next = choice_replay_busy_next[flit_start];
+  assign ctrl_busy_next   = choice_ctrl_busy_next[flit_start];
+  assign start_allowed    = choice_start_allowed[flit_start];
+  assign ctrl_now         = start_nak || start_ack || ctrl_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_active) begin
