@@ -120,7 +120,10 @@ foreach inst [instances_of fakeram_256x128] {
 }
 
 # setup, then hold at both corners
-repair_timing -setup -skip_pin_swap
+# Setup is repaired 10 ps past its need: the partition's timing views are
+# written from the flow's own extraction, and their minimum period must stay
+# within the clock period at the top (889.7 ps against 888.9 with no margin).
+repair_timing -setup -setup_margin 10 -skip_pin_swap
 set buffers_before [dict get [count_cells] buffers]
 
 # Hold is repaired 8 ps past its need, as the partition's hold read 4 to 6 ps

@@ -23,13 +23,49 @@ set site [$row getSite]
 set x_step [shared_step [$site getWidth] [[layer_named M5] getPitch]]
 set y_step [shared_step [$site getHeight] [[layer_named M4] getPitch]]
 
+# The macro's supply pins run east-west on M4. Where an M5 strap covers a
+# pin's end only in part, the grid's via there takes the pin's full height
+# on M4, 0.096 um, an even multiple of M4's width that the deck forbids
+# (M4.W.3), and it stands 0.024 um from the router's wire to the next
+# signal pin (M4.S.2). Each macro therefore moves west, a step at a time,
+# until both ends of its supply pins lie clear of every strap.
+set supply_span [macro_supply_span $master M4]
+set strap_clear 0.05
+proc clear_of_straps {x} {
+  global supply_span core_margin m5_strap_width m5_strap_pitch m5_strap_offset strap_clear
+  set step [expr {$m5_strap_pitch / 2}]
+  set first [expr {$core_margin + $m5_strap_offset - $m5_strap_width / 2}]
+  foreach end $supply_span {
+    set phase [expr {fmod($x + $end - $first, $step)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $step}]
+    }
+    if {$phase > $step - $strap_clear || $phase < $m5_strap_width + $strap_clear} {
+      return 0
+    }
+  }
+  return 1
+}
+proc clear_position {x step} {
+  set moved 0
+  while {![clear_of_straps $x]} {
+    set x [expr {$x - $step}]
+    incr moved
+    if {$moved > 10} {
+      fail "no macro position clear of the M5 straps near $x"
+    }
+  }
+  return $x
+}
+
 set pin_channel 14.0
 set pair_gap 2.16
 set macro_y [expr {ceil(($core_margin + $south_band) / $y_step) * $y_step}]
-set x3 [snap_down [expr {$die_width - $core_margin - $macro_width}] $x_step]
-set x2 [snap_down [expr {$x3 - $pin_channel - $macro_width}] $x_step]
-set x1 [snap_down [expr {$x2 - $pair_gap - $macro_width}] $x_step]
-set x0 [snap_down [expr {$x1 - $pin_channel - $macro_width}] $x_step]
+set x3 [clear_position [snap_down [expr {$die_width - $core_margin - $macro_width}] $x_step] $x_step]
+set x2 [clear_position [snap_down [expr {$x3 - $pin_channel - $macro_width}] $x_step] $x_step]
+set x1 [clear_position [snap_down [expr {$x2 - $pair_gap - $macro_width}] $x_step] $x_step]
+set x0 [clear_position [snap_down [expr {$x1 - $pin_channel - $macro_width}] $x_step] $x_step]
+puts "macro x: $x0 $x1 $x2 $x3"
 set positions [list $x0 MY $x1 R0 $x2 MY $x3 R0]
 foreach inst $macros {x orientation} $positions {
   place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orientation -exact

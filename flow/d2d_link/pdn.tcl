@@ -13,7 +13,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # Wide M5 straps, because the north band has no M6 and its cells draw their
 # supply along M5 from the last M6 strap. At 0.12 um the drop there was 1.3%.
-add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.768 -pitch 2.16 -offset 1.188
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing [expr {$m5_strap_pitch / 2 - $m5_strap_width}] -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -25,3 +25,4 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 odb::dbObstruction_destroy $band
+check_grid_via_widths M4

@@ -15,7 +15,7 @@ report_stage_brief $::env(STAGE_DIR)/global_route.txt
 
 # repair on the global routes
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin 8 -skip_pin_swap
 detailed_placement
 global_route -end_incremental
@@ -26,7 +26,7 @@ report_stage_brief $::env(STAGE_DIR)/global_route_repaired.txt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter 64
 
 # repair on extracted wires
-repair_routed_timing -rounds 2 -hold_margin 4 -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -route_args {-bottom_routing_layer M2 -top_routing_layer M6}
+repair_routed_timing -rounds 2 -setup_margin 5 -hold_margin 4 -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -route_args {-bottom_routing_layer M2 -top_routing_layer M6}
 
 # fill
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -19,3 +19,9 @@ set core_margin 1.08
 set rx_width 70.0
 set south_band 18.0
 set north_band 20.0
+
+# M5 straps of the core grid, VDD and VSS alternating every half pitch; the
+# offset is to a strap's centre from the core's west edge
+set m5_strap_width 0.312
+set m5_strap_pitch 2.16
+set m5_strap_offset 1.188

@@ -120,3 +120,40 @@ proc check_band_free {lef_path layer_name floor} {
     fail "$crossing $layer_name shapes of $lef_path reach above $floor um"
   }
 }
+
+# The deck forbids a wire whose width across its direction is an even
+# multiple of the layer's minimum width. Fails on any via of the supply grid
+# whose shape on the layer has such a width.
+proc check_grid_via_widths {layer_name} {
+  set layer [layer_named $layer_name]
+  set min_width [$layer getWidth]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set bad {}
+  set count 0
+  foreach net [[stage_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        foreach box [$sbox getViaBoxes] {
+          if {[[$box getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+          incr count
+          set across [expr {$horizontal ? [$box yMax] - [$box yMin] : [$box xMax] - [$box xMin]}]
+          if {$across % $min_width == 0 && ($across / $min_width) % 2 == 0} {
+            lappend bad [format "(%.3f, %.3f)" [microns [$box xMin]] [microns [$box yMin]]]
+          }
+        }
+      }
+    }
+  }
+  puts "grid vias on $layer_name: $count, [llength $bad] of an even multiple of [microns $min_width] um across"
+  if {[llength $bad] > 0} {
+    fail "[llength $bad] grid vias on $layer_name are an even multiple of the minimum width across, at [lrange $bad 0 4]"
+  }
+}

@@ -298,3 +298,33 @@ proc pack_in_rows {insts rows center} {
     incr x $width
   }
 }
+
+# x span, from the master's origin, of its supply pins on one layer, with the
+# mirrored span for a macro placed MY
+proc macro_supply_span {master layer_name} {
+  set low ""
+  set high ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {$low eq "" || [$box xMin] < $low} {
+          set low [$box xMin]
+        }
+        if {$high eq "" || [$box xMax] > $high} {
+          set high [$box xMax]
+        }
+      }
+    }
+  }
+  if {$low eq ""} {
+    fail "[$master getName] has no supply pin on $layer_name"
+  }
+  set width [$master getWidth]
+  return [lsort -real -unique [list [microns $low] [microns $high] [microns [expr {$width - $high}]] [microns [expr {$width - $low}]]]]
+}
