@@ -174,9 +174,10 @@ PARTITION_VIEWS = $(foreach corner,ss tt ff,$(BUILD)/d2d_link/6_final/d2d_link_$
 d2d_link-views: $(PARTITION_VIEWS)
 
 $(BUILD)/d2d_link/3_place/d2d_link.noscan.v $(BUILD)/d2d_link/scan_map.tsv: $(BUILD)/d2d_link/3_place/d2d_link.odb
-# The abstract with its pin strips opened, from the routed DEF.
+# The abstract with its pin strips opened, from the routed DEF, and M6 closed
+# below the partition's free north band (133.92 - 20 um).
 $(BUILD)/d2d_link/6_final/d2d_link.lef: $(BUILD)/d2d_link/6_final/d2d_link.gds flow/lib/abstract.py
-	$(call run_logged,python3 flow/lib/abstract.py --lef $(@D)/merged/d2d_link.lef --def $(@D)/d2d_link.def --tech-lef $(TECH_LEF) --edge M6:west --edge M6:east --edge M5:north --edge M5:south --out $@,$(@D)/abstract.log)
+	$(call run_logged,python3 flow/lib/abstract.py --lef $(@D)/merged/d2d_link.lef --def $(@D)/d2d_link.def --tech-lef $(TECH_LEF) --edge M6:west --edge M6:east --edge M5:north --edge M5:south --solid M6:113.92 --out $@,$(@D)/abstract.log)
 
 $(BUILD)/d2d_top/2_floorplan/inputs.sum: $(PARTITION_VIEWS)
 $(BUILD)/d2d_top/3_place/inputs.sum: $(PARTITION_VIEWS) $(BUILD)/d2d_link/scan_map.tsv
@@ -224,5 +225,5 @@ FORCE:
 
 .PHONY: synth floorplan place final early ci-flow model bench checks clean d2d_link-eq d2d_link-views FORCE
 include ci.mk
-include signoff.mk
 include views.mk
+include signoff.mk

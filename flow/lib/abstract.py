@@ -8,8 +8,16 @@ strip, which is as deep as the pins are long, and puts back as obstructions
 only the partition's real metal there that is not a pin's own shape, read
 from the routed DEF. Nothing that the partition draws in the strip is lost.
 
+The tool's obstructions can also leave holes of a few um where the
+partition has no metal on a layer. The top's router then takes such a hole
+for a way down to that layer and crowds its vias there, hemmed in by the
+obstructions around it. --solid LAYER:TOP closes every hole: the layer is
+obstructed from the south edge up to TOP um, outside the opened strips, so
+that only the strips and the band above TOP stay free for the top.
+
 usage: abstract.py --lef IN --def ROUTED.def --tech-lef TECH.lef --out OUT
                    [--edge M6:west --edge M6:east --edge M5:north]
+                   [--solid M6:113.92]
 """
 
 import argparse
@@ -180,6 +188,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--edge", action="append", default=[], help="LAYER:SIDE, a strip to open")
+    parser.add_argument("--solid", action="append", default=[], help="LAYER:TOP, obstructed from the south edge up to TOP um")
     args = parser.parse_args()
     edges = [tuple(edge.split(":")) for edge in (args.edge or ["M6:west", "M6:east", "M5:north"])]
     for layer, side in edges:
@@ -209,6 +218,17 @@ def main():
             fail(f"no {layer} pins on the {side} edge")
         strips[(layer, side)] = depth
 
+    solids = {}
+    for item in args.solid:
+        layer, _, top = item.partition(":")
+        try:
+            top = float(top)
+        except ValueError:
+            fail(f"--solid {item}: TOP is not a number")
+        if not 0 < top <= height:
+            fail(f"--solid {item}: TOP lies outside the partition's height {height}")
+        solids[layer] = top
+
     layers = {layer for layer, _ in edges}
     metal = def_shapes(args.def_path, layers, widths, vias)
     if not metal:
@@ -219,12 +239,17 @@ def main():
     blocks = re.findall(r"(\s*LAYER (\S+) ;\n)((?:\s*RECT[^\n]*\n)*)", obs_text)
     if "".join(b[0] + b[2] for b in blocks) != obs_text:
         fail("unparsed lines in the OBS section")
+    missing = set(solids) - {layer for _, layer, _ in blocks}
+    if missing:
+        fail(f"--solid names {sorted(missing)}, which have no obstructions")
     removed = kept = added = 0
     out_blocks = []
     for header, layer, rects in blocks:
         lines = []
-        for rect in re.findall(r"RECT\s+([-\d.\s]+?)\s*;", rects):
-            r = tuple(numbers(rect))
+        boxes = [tuple(numbers(rect)) for rect in re.findall(r"RECT\s+([-\d.\s]+?)\s*;", rects)]
+        if layer in solids:
+            boxes.append((0.0, 0.0, width, solids[layer]))
+        for r in boxes:
             pieces = [r]
             for (strip_layer, side), depth in strips.items():
                 if strip_layer != layer:
@@ -257,6 +282,8 @@ def main():
         output.write(new_text)
     for (layer, side), depth in sorted(strips.items()):
         print(f"strip {layer} {side}: {depth:.3f} um deep")
+    for layer, top in sorted(solids.items()):
+        print(f"solid {layer}: obstructed up to {top:.3f} um outside the strips")
     print(f"obstructions: {removed} clipped, {kept} written, {added} added for metal in the strips")
 
 

@@ -75,3 +75,23 @@ def test_abstract_without_obstructions_fails(tmp_path):
     result, _ = run(tmp_path, lef=str(bad), extra=["--edge", "M6:west"])
     assert result.returncode == 1
     assert "no pins or no OBS" in result.stderr
+
+
+def test_solid_closes_holes_below_the_band(tmp_path):
+    result, out = run(tmp_path, extra=["--edge", "M6:west", "--solid", "M6:6"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    found = obstructions(out)
+    # one box over the layer up to 6 um, cut back to the west strip's edge
+    assert ["0.5", "0", "10", "6"] in found["M6"]
+    # the shapes as written and the metal in the strip stay
+    assert ["1.5", "1.5", "4.25", "2.125"] in found["M6"]
+    assert ["0.184", "5.584", "0.5", "5.616"] in found["M6"]
+    assert len(found["M6"]) == 5
+    # other layers are untouched
+    assert found["M5"] == [["1.004", "7.5", "9.123", "8"], ["2.5", "1.25", "3.125", "6.875"]]
+
+
+def test_solid_outside_the_height_fails(tmp_path):
+    result, _ = run(tmp_path, extra=["--edge", "M6:west", "--solid", "M6:99"])
+    assert result.returncode == 1
+    assert "outside the partition's height" in result.stderr
