@@ -122,3 +122,25 @@ every run that passes traffic.
      - ``mbist``, ``mbist_fault``
      - from START to DONE and 16 cycles on, each of the 32 macros is
        enabled for exactly 2,560 writes and 2,560 reads
+
+Retry after a NAK
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - what is judged
+   * - a NAK whose ACK covers every flit sent (specification, Retry: a
+       replay of every flit still outstanding, if any)
+     - ``errors`` (link 5, after the NAK timing sweep)
+     - no replayed or data flit follows, and ``txl5_ready`` stays high for
+       the 60 cycles after the NAK is sent (no replay is due)
+
+Known gap: no run takes a NAK or a due ACK in the very cycle in which beat 0
+of a new flit is taken after an idle cycle. A copy of the retry controller
+whose choice for a starting flit ignores the flit start (so that a replay or
+control flit could start beside it) passes all 18 runs; the sign-off's
+mutant draw of the top found the matching survivor in link 1. A sweep of a
+NAK around a flit start on link 1 did not reach that cycle and was not kept.
