@@ -244,12 +244,15 @@ C8.
        that reached 512 beat qualifiers through logic.
      - medium
      - Both registered at their pins, qualifying the beat one stage later
-       with no added cycle; the inputs that still pass more than one gate
-       are listed with their reasons in the plan.
+       with no added cycle; ``txl_valid`` and ``txl_first`` select the retry
+       controller's boundary choice, computed for both values of the flit
+       start, in the last gate; the inputs that still pass more than one
+       gate are listed with their reasons in the plan.
      - the top's setup at SS on every partition input (sign-off ``slack``);
-       the bench's release (5 cycles) and NAK (8 cycles) figures; the table
-       of partition inputs in the plan (Port inputs registered at their
-       pins).
+       the bench's release (5 cycles) and NAK (8 cycles) figures;
+       ``tests/retry_choice`` (the controller proved equal to the frozen
+       one); the table of partition inputs in the plan (Port inputs
+       registered at their pins).
    * - C5
      - The skew aim was stated three ways (5% of the period, 20 ps, the
        command's rule).
@@ -273,7 +276,8 @@ C8.
      - medium
      - Every interface's budget re-derived from the top's, the top's buffer
        and wire, the clock offset and 5% OCV on the top's share of the tree
-       (Port budgets).
+       (Port budgets, Partition budgets); the partition's flow repairs to
+       the derived figures, its signed-off modes keep the specification's.
      - the partition's whole sign-off with the new budgets; flat timing at
        both levels in every mode.
    * - C8

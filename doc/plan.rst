@@ -155,7 +155,13 @@ channel between the macros of each pair for their write and read registers.
 The two pairs are 2 x (2 x 16.72 + 14) = 94.9 um wide and fit the 106 um east
 of the receive column. They stand on a band of about 18 um along the south
 edge that holds the egress registers, so the replay read runs a few tens of
-um to the PHY pins. The 84 um macros, the 18 um band and a 20 um band along
+um to the PHY pins. Each macro steps west from its nominal place, on the
+0.432 um step of sites and M5 tracks, until both ends of its M4 supply pins
+lie at least 0.05 um clear of the 0.312 um M5 straps (1.08 um apart): a
+strap over a pin's end in part gets a via of the pin's full height, 0.096
+um, which breaks M4.W.3 and M4.S.2 beside the signal pins. The macros stand
+at 73.872, 106.272, 125.712 and 158.112 um, so the pair gap is 3.88 um and
+the channels 14.0 and 12.3 um. The 84 um macros, the 18 um band and a 20 um band along
 the north edge leave 11 um of the height for the transmit logic above them.
 
 The read-return bus crosses on M6 over the macro rows, which block only M1 to
@@ -362,8 +368,9 @@ ports differ only after a link drop of one cycle, where the frozen RTL raised
    * - ``txl_valid``, ``txl_first``
      - accept, flit start, the window sum into ``txl_ready``, and the flit
        boundary choice (NAK, replay, ACK) into the retry controller and the
-       macro input registers: about ten levels
-     - not fixed: see below
+       macro input registers: about ten levels, 12 to 14 after placement
+     - fixed: the choice is computed for both values of the flit start and
+       selected last (see below)
    * - ``dlv_grant``
      - start of a half, next-half choice into the delivery valid, request
        and half registers: four to five levels
@@ -396,7 +403,20 @@ a new data flit and an ACK control flit, and the window count behind
 ``txl_ready`` in the next cycle, depend on whether beat 0 is taken in the
 same cycle. A registered valid would make ``txl_ready`` fall for a pending ACK
 (which the specification forbids) or shrink the window by one flit (the
-workload runs at the window's limit). The way left within the specification
-is to compute the next state for both values of the accept from registers
-and let the input select it in the last gate, which is a redesign of the
-ingress and the retry controller's boundary logic.
+workload runs at the window's limit).
+
+Instead the retry controller computes its boundary choice for both values of
+the flit start from registers alone, and the flit start, two gates after
+``txl_valid``, selects between them in the last gate. This is a second RTL
+change after the freeze, with the top's sign-off slack report of the
+release run as its reason: setup -19.8 ps at SS on ``txl_valid`` and
+``txl_first`` of every link. ``link_retry_choice`` holds the choice (NAK,
+replay, ACK), the retry buffer port, the next state and ``start_allowed``
+for one value of the flit start; the controller holds two copies. The
+function is unchanged, which tests/retry_choice proves by induction against
+the frozen controller (and fails on a copy whose choice ignores the flit
+start); the bench's figures are unchanged (release 5 cycles, NAK loop 8).
+The partition's synthesis estimate on these paths went from -123.3 to -60.3
+ps and its routed slack from -21.1 to +16.9 ps at SS, both on the flow's
+515 ps budget for these pins (run record "Closure of the top's last
+misses").

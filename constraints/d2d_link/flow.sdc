@@ -25,7 +25,7 @@ set_input_delay {*}$outside -min -35 [all_inputs -no_clocks]
 # two inputs as if they came 40 ps later than their budget.
 set_input_delay {*}$outside -max 515 [get_ports {txl_valid txl_first}]
 
-# The partition budgets derived at every interface (Timing budgets,
+# The partition budgets derived at every interface (Port budgets,
 # "Partition budgets"): the top's budget or its own register path, the top's
 # buffer and wire, 30 ps of clock alignment and 23 ps of OCV on the top's
 # share of the tree. The signed-off modes keep the specification's budgets;
