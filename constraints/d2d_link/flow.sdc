@@ -24,19 +24,3 @@ set_input_delay {*}$outside -min -35 [all_inputs -no_clocks]
 # the top (run record "Top route to GDS"). The flow therefore repairs these
 # two inputs as if they came 40 ps later than their budget.
 set_input_delay {*}$outside -max 515 [get_ports {txl_valid txl_first}]
-
-# The partition budgets derived at every interface (Port budgets,
-# "Partition budgets"): the top's budget or its own register path, the top's
-# buffer and wire, 30 ps of clock alignment and 23 ps of OCV on the top's
-# share of the tree. The signed-off modes keep the specification's budgets;
-# the flow repairs to these, 23 ps tighter. The phy pins' budget in the
-# common constraints is already the derived one, and txl_valid and txl_first
-# keep the tighter figure above.
-set_input_delay {*}$outside -max 498 [get_ports txl_data]
-set_output_delay {*}$outside -max 498 [get_ports txl_ready]
-set_input_delay {*}$outside -max 259 [get_ports dlv_grant]
-set_output_delay {*}$outside -max 423 [get_ports {dlv_data dlv_valid dlv_last dlv_half dlv_stack dlv_req}]
-set_input_delay {*}$outside -max 259 [get_ports {rst_n cfg_* mbist_cmd_*}]
-set_output_delay {*}$outside -max 193 [get_ports {evt_* status_* mbist_fail}]
-set_input_delay {*}$outside -max 543 [get_ports rdret_in]
-set_output_delay {*}$outside -max 543 [get_ports rdret_out]
