@@ -56,15 +56,16 @@ Partition budgets
 
 A partition budget is the top's budget, or the top's own register path,
 plus the top's buffer and wire, the clock alignment of 30 ps and 23 ps of
-OCV. The partition's flow repairs every interface to that sum (its flow
-constraints; ``txl_valid`` and ``txl_first`` to 515 ps, tighter still). The
-signed-off modes of the partition keep the specification's budgets, which
-for every interface but the phy stand 23 ps looser than the sum, since they
-were set before the OCV term was counted; the top's own timing and the flat
-timing, which see the real clock arrivals and derates, hold those
-interfaces. Before the flow took the derived figures, the top read -2.9 ps
-at SS on ``rdret_in`` into link 0 on sign-off's parasitics (run record
-"Closure of the top's last misses").
+OCV. Only the phy budgets follow that sum in the constraints (and the flow
+repairs ``txl_valid`` and ``txl_first`` to 515 ps). The others were set
+before the OCV term was counted and stand 23 ps looser than the sum; the
+top's own timing and the flat timing, which see the real clock arrivals and
+derates, hold those interfaces. A partition flow that repaired every
+interface to the derived figures was tried: the top's timing improved
+(final stage +21.0 ps at SS against -7.3), but its routed top broke the slew
+limit at 26 pins at sign-off, so the release keeps the earlier constraints
+and the derived ones stay open (run record "Closure of the top's last
+misses").
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +74,8 @@ at SS on ``rdret_in`` into link 0 on sign-off's parasitics (run record
      - reaches, at the top
      - top's budget
      - top's own delay
-     - derived (flow)
-     - signed off (input, output)
+     - derived
+     - constrained (input, output)
    * - ``phy_*``
      - strip buffer under the pin, then the die edge
      - 311

@@ -276,8 +276,9 @@ C8.
      - medium
      - Every interface's budget re-derived from the top's, the top's buffer
        and wire, the clock offset and 5% OCV on the top's share of the tree
-       (Port budgets, Partition budgets); the partition's flow repairs to
-       the derived figures, its signed-off modes keep the specification's.
+       (Port budgets, Partition budgets). The phy budgets follow the
+       derivation; the others stay 23 ps looser, since a flow on the derived
+       figures gave a top that broke the slew limit (open).
      - the partition's whole sign-off with the new budgets; flat timing at
        both levels in every mode.
    * - C8
