@@ -272,8 +272,8 @@ as they are.
 Pending items
 -------------
 
-The items below are open at the top, each with its figure from the release
-run of 25839f3. The sign-off file ``signoff/pending`` holds the same rows.
+The items below are open, each with its figure from the release run of
+f2a41a4 (release 1.1). The sign-off file ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -281,18 +281,18 @@ run of 25839f3. The sign-off file ``signoff/pending`` holds the same rows.
    * - item
      - figure
      - cause
-   * - setup at SS
-     - -19.8 ps on ``txl_valid`` and ``txl_first``, 13 endpoints
-     - about ten gate levels after those pins in the partition
-   * - minimum period
-     - 889.7 ps at the partition clock pins, 0.8 ps over
-     - the partition view's own minimum period
-   * - DRC
-     - 217 markers (M4.W.3, M4.S.2) inside link 4 and link 5
-     - at one place in the partition, not drawn by its own run's windows
-   * - pin positions
-     - 57 read-return bits and part of six links' PHY pins up to 0.3 um off
-     - straps at the die edges take those tracks
+   * - ``signoff run --release`` at the top
+     - not run
+     - the top's record row was first written by the release run
+   * - hold at the top
+     - +0.7 ps at FF, switch register to a ``fab*_data`` port
+     - outputs held against the top's mean arrival through a deep tree
    * - hold cells at the top
-     - 16,092 hold and delay cells
-     - clock skew across the die
+     - 10,689 hold and delay cells (16,092 in release 1.0)
+     - the tree builder's tree, about 800 ps deep at SS, and its OCV
+   * - partition budgets
+     - all but the phy's 23 ps looser than derived
+     - a flow on the derived budgets broke the slew limit at 26 top pins
+   * - pin positions
+     - read-return bits and part of the PHY pins up to 0.3 um off
+     - straps at the die edges take those tracks

@@ -197,3 +197,30 @@ paths, causes and fixes.
      - 0
      - 0
      - 6,142 um2
+   * - 14
+     - d2d_link
+     - release run of f2a41a4 under --release, SIGNOFF PASS
+     - +39.9 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0
+     - 5,686 um2
+   * - 14
+     - d2d_top
+     - release run of c9109d6 (derived budgets), stopped after electrical failed on 26 slew pins
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+   * - 14
+     - d2d_top
+     - release run of f2a41a4 under --record, SIGNOFF PASS
+     - +6.4 ps
+     - 0
+     - +0.7 ps
+     - 0
+     - 0
+     - 5,827 um2

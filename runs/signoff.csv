@@ -16,3 +16,20 @@ d2d_link,setup_slack_ns,0.036316
 d2d_link,synth_cells,26801
 d2d_link,timed_endpoints,60783
 d2d_link,wire_length_um,391660
+d2d_top,bench_mbist_cycles,5130
+d2d_top,bench_nak_replay_cycles,8
+d2d_top,bench_rx_gbytes_per_s,576
+d2d_top,bench_rx_release_cycles,5
+d2d_top,bench_tx_gbytes_per_s,576
+d2d_top,cell_area_um2,5827.35
+d2d_top,core_area_um2,225976
+d2d_top,die_area_um2,225976
+d2d_top,excepted_endpoints,0
+d2d_top,exceptions,12
+d2d_top,hold_slack_ns,0.000719
+d2d_top,period_ns,0.888888
+d2d_top,power_mw,541.267
+d2d_top,setup_slack_ns,0.006442
+d2d_top,synth_cells,20440
+d2d_top,timed_endpoints,127819
+d2d_top,wire_length_um,923818
