@@ -31,8 +31,8 @@ Figures come from release 1.1: `make -j2 signoff NUM_THREADS=8
 SIGNOFF_JOBS_TOP=12 SIGNOFF_FLAGS_LINK=--release SIGNOFF_FLAGS_TOP=--record`
 run once from a clean checkout of commit f2a41a4, recorded in "Closure of the
 top's last misses" in `runs/` (section "Release run"), which the table names
-as "release run". Later commits change only records, documents and the bench
-(one added check, after the release). The documents are in `doc/`.
+as "release run". Later commits change only records and documents, and add
+the top's row to `runs/signoff.csv`. The documents are in `doc/`.
 
 **Both levels are signed off from a clean rebuild: SIGNOFF PASS at the partition and at the top.** In the release run the partition `d2d_link` gave
 `SIGNOFF PASS d2d_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` under `--release`, and the top `d2d_top` gave
