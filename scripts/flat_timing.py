@@ -17,6 +17,9 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 KIT_GROUPS = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
               ("SEQ", "220123.lib"), ("SIMPLE", "211120.lib.gz")]
 RESULTS = ["setup_wns", "setup_tns", "hold_wns", "hold_tns"]
+# worst slack into the macros' address pins, into their enable and write data
+# pins, and out of their read data
+MACRO_RESULTS = [f"macro_{group}_{check}" for group in ("address", "write", "read") for check in ("setup", "hold")]
 TROUBLE = re.compile(r"^(?:Error|\[ERROR)|cannot (?:open|read)|can't (?:open|read)|unable to (?:open|read)|not found", re.I | re.M)
 # tap, fill and decap cells have no timing view and stand as black boxes
 PHYSICAL_ONLY = re.compile(r"module (?:TAPCELL|FILLER|DECAP)\w* not found")
@@ -57,7 +60,7 @@ def run_session(args, mode, corner, work):
     return mode, corner, code, output, log
 
 
-def judge(mode, corner, code, output, log):
+def judge(mode, corner, code, output, log, macros):
     problems = []
     figures = {}
     for message in re.findall(r"^FLAT ERROR (.*)$", output, re.M):
@@ -84,6 +87,18 @@ def judge(mode, corner, code, output, log):
         figures[f"flat_{check}_{kind}_ps_{mode}_{corner}"] = value
         if kind == "wns" and value < 0:
             problems.append(f"{mode} {corner}: {check} slack {value:.1f} ps")
+    if results.get("macros") != str(macros):
+        problems.append(f"{mode} {corner}: {results.get('macros')} retry buffer macros found, expected {macros}")
+    elif macros:
+        for key in MACRO_RESULTS:
+            try:
+                value = float(results[key])
+            except (KeyError, ValueError):
+                problems.append(f"{mode} {corner}: no readable {key} line in {log}")
+                continue
+            figures[f"flat_{key}_ps_{mode}_{corner}"] = value
+            if value < 0:
+                problems.append(f"{mode} {corner}: {key.replace('_', ' ')} slack {value:.1f} ps")
     return figures, problems
 
 
@@ -100,6 +115,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--macro-lib", action="append",
                         default=[os.path.expandvars("$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib")])
+    parser.add_argument("--macros", type=int, default=32, help="retry buffer macros expected in the design")
     parser.add_argument("--work", default=str(ROOT / "build" / "scripts" / "flat_timing"))
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
@@ -120,7 +136,7 @@ def main():
         mode, corner, _, output, _ = outcome
         for note in re.findall(r"^FLAT NOTE (?!no parasitics)(.*)$", output, re.M):
             print(f"note: {mode} {corner}: {note}")
-        figures, found = judge(*outcome)
+        figures, found = judge(*outcome, args.macros)
         for name, value in figures.items():
             print(f"FIGURE {name} {value:.1f}")
         problems += found

@@ -95,3 +95,26 @@ foreach {check side} {setup max hold min} {
   puts "RESULT ${check}_wns [format %.3f [worst_slack -$side]]"
   puts "RESULT ${check}_tns [format %.3f [total_negative_slack -$side]]"
 }
+
+# The retry buffer macros' own paths: into their address pins, into their
+# enable and write data pins, and out of their read data, each at its worst.
+# Test access adds no stage to them, so in mbist mode these are the paths
+# through the test multiplexers.
+set macros [get_cells -hierarchical -quiet -filter "ref_name == fakeram_256x128"]
+puts "RESULT macros [llength $macros]"
+if {[llength $macros] > 0} {
+  set address [get_pins -of_objects $macros -filter "direction == input && lib_pin_name =~ addr_in*"]
+  set write [get_pins -of_objects $macros -filter "direction == input && lib_pin_name !~ addr_in* && lib_pin_name != clk"]
+  set read [get_pins -of_objects $macros -filter "direction == output"]
+  foreach {group option pins} [list address -to $address write -to $write read -through $read] {
+    foreach {check side} {setup max hold min} {
+      set ends [find_timing_paths -path_delay $side $option $pins -group_path_count 1]
+      if {[llength $ends] == 0} {
+        stop "no timed path for the macros' $group pins"
+      }
+      set end [lindex $ends 0]
+      puts "RESULT macro_${group}_$check [format %.3f [sta::time_sta_ui [$end slack]]]"
+      puts "FLAT NOTE macro $group $check [get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+    }
+  }
+}

@@ -11,6 +11,8 @@ def run(tmp_path, sdc_dir, *extra):
     command = [sys.executable, str(SCRIPT), "--top", "top", "--instances", "u_link0", "u_link1",
                "--top-netlist", str(CASES / "top.v"), "--partition-netlist", str(CASES / "part.v"),
                "--sdc-dir", str(CASES / sdc_dir), "--modes", "func", "--work", str(tmp_path)]
+    if "--macros" not in extra:
+        command += ["--macros", "0"]
     return subprocess.run(command + list(extra), capture_output=True, text=True, check=False)
 
 
@@ -27,6 +29,13 @@ def test_hold_violation_fails(tmp_path):
     result = run(tmp_path, "hold", "--corners", "slow")
     assert result.returncode == 1, result.stdout + result.stderr
     assert "FAIL flat_timing: func slow: hold slack -16.0 ps" in result.stdout
+
+
+def test_missing_macros_fail(tmp_path):
+    # the design is expected to hold retry buffer macros, and these netlists have none
+    result = run(tmp_path, "good", "--corners", "slow", "--macros", "1")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL flat_timing: func slow: 0 retry buffer macros found, expected 1" in result.stdout
 
 
 def test_unread_parasitics_fail(tmp_path):
@@ -47,7 +56,8 @@ def run_gated(tmp_path, sdc_dir):
     command = [sys.executable, str(SCRIPT), "--top", "top", "--instances", "u_link0", "u_link1",
                "--top-netlist", str(gated / "top.v"), "--partition-netlist", str(CASES / "part.v"),
                "--top-spef", str(gated / "top.spef"), "--partition-spef", str(gated / "part.spef"),
-               "--sdc-dir", str(CASES / sdc_dir), "--modes", "shift", "--corners", "slow", "--work", str(tmp_path)]
+               "--sdc-dir", str(CASES / sdc_dir), "--modes", "shift", "--corners", "slow", "--macros", "0",
+               "--work", str(tmp_path)]
     return subprocess.run(command, capture_output=True, text=True, check=False)
 
 
