@@ -80,7 +80,8 @@ tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # supply grid
 source [file join $flow_dir pdn.tcl]
 
-# pins
+# pins, clear of the top's M5 straps too
+set outer_strap_spans [dict create M5 [top_m5_strap_spans 0 $die_width]]
 set middle [expr {$die_width / 2}]
 set edge 1.5
 place_port_row [ports_matching {phy_link_up phy_rx_*}] M5 south $edge [expr {$rx_width - 2}]

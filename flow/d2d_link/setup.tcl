@@ -1,5 +1,5 @@
 set flow_dir [file dirname [file normalize [info script]]]
-foreach part {design pins scan checks reports} {
+foreach part {design pins scan checks reports straps} {
   source [file join [file dirname $flow_dir] lib $part.tcl]
 }
 

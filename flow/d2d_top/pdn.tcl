@@ -15,8 +15,44 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # the rails stood out of the strap at every rail, and the deck read each as a
 # bend (M5.AUX.3, 15,096 markers in the first 40 windows of the north
 # channel).
-add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 1.848 -pitch 4.32 -offset 1.188
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.544 -pitch 8.64 -offset 2.0
+# Their pattern is the one that the partitions keep their edge pins clear
+# of, at the same place in every partition.
+set partition_step [expr {$partition_width + $channel}]
+if {abs($partition_step / $top_m5_strap_pitch - round($partition_step / $top_m5_strap_pitch)) > 1e-6} {
+  fail "the partitions stand $partition_step um apart, not a whole number of M5 strap pitches ($top_m5_strap_pitch um)"
+}
+set m5_offset [expr {fmod([partition_x 0] + $top_m5_strap_phase, $top_m5_strap_pitch)}]
+add_pdn_stripe -grid core -layer M5 -width $top_m5_strap_width -spacing $top_m5_strap_spacing -pitch $top_m5_strap_pitch -offset $m5_offset
+# M6 straps at heights of the partitions' own M6 straps, found by query, so
+# that the read-return pins and wires, which the partition lays between its
+# straps, run straight through the margins and channels.
+proc partition_strap_heights {net_name} {
+  set heights {}
+  foreach mterm [$::partition getMTerms] {
+    if {[$mterm getName] ne $net_name} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          lappend heights [expr {$::strip + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+        }
+      }
+    }
+  }
+  if {[llength $heights] < 2} {
+    fail "the partition has no M6 straps of $net_name"
+  }
+  return [lsort -real $heights]
+}
+set m6_width 0.288
+set m6_pitch 8.64
+set m6_vdd [lindex [partition_strap_heights VDD] 0]
+set m6_vss [lindex [partition_strap_heights VSS] 0]
+set m6_offset [expr {fmod($m6_vdd, $m6_pitch)}]
+set m6_spacing [expr {fmod($m6_vss - $m6_vdd + $m6_pitch, $m6_pitch / 2) - $m6_width}]
+puts "M5 straps from [format %.3f $m5_offset] um every $top_m5_strap_pitch um; M6 straps from [format %.3f $m6_offset] um, VSS [format %.3f $m6_spacing] um above VDD"
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.776 -pitch 10.64 -offset 2.0
 # M8 starts at the die's south edge: from an offset of 10 um the grid filled
 # the strip with two narrow straps 0.52 um apart, a spacing marker.

@@ -83,11 +83,18 @@ proc track_positions {layer} {
   return [$grid getGridY]
 }
 
+# Straps that a level above draws over this one's edges: spans in database
+# units by layer name, kept clear like this level's own straps.
+set outer_strap_spans [dict create]
+
 # free tracks on an edge
 proc free_tracks {layer_name side from to} {
   set layer [layer_named $layer_name]
   set clearance [expr {2 * [$layer getPitch]}]
   set blocked [concat [strap_spans $layer $side] [placed_pin_spans $layer $side]]
+  if {[dict exists $::outer_strap_spans $layer_name]} {
+    set blocked [concat $blocked [dict get $::outer_strap_spans $layer_name]]
+  }
   set low [dbu $from]
   set high [dbu $to]
   set free {}
