@@ -187,6 +187,28 @@ the north channel takes the 44 rows left under the height limit:
 * height: 4.86 + 133.92 + 11.88 = 150.66 um (225,976 um2 against the
   specification's 226,400)
 
+The top's pins over and under the partitions lie on the partitions' pins,
+with one offset for every pin of a link, so that one PHY design abuts every
+link and the read-return bus runs straight from link to link. Pins keep two
+tracks clear of a strap of their layer, so the straps of both levels decide
+which tracks are free:
+
+* M6, west and east: the top draws its M6 straps at heights of the
+  partitions' own M6 straps (found by query from the partition's supply
+  pins), VDD at 1.46 um and VSS 2.16 um above it every 8.64 um. Every height
+  that the partition's read-return pins use is then free at the top too.
+* M5, north and south: the top's M5 straps run every 5.184 um, VSS 2.16 um
+  east of VDD. The partitions stand 186.624 um apart, 36 of those pitches, so
+  every partition sees the top's straps at the same places, and the
+  partition keeps its M5 edge pins clear of them as of its own straps
+  (``flow/lib/straps.tcl`` holds the pattern for both levels). With the
+  earlier pitch of 4.32 um the pattern moved 0.864 um from one partition to
+  the next, and the top's pins of six links had to step aside by up to 0.19
+  um, as did 57 read-return bits by M6 straps that lay between the
+  partition's.
+
+``scripts/check_pins.py`` holds both levels' pin tables to these rules.
+
 Each pair's two fabric ports are interleaved bit by bit on the north edge,
 in a row centred between the two links' delivery pins (which the partition
 has on the west of its north edge), so each link's delivery bus runs about
@@ -305,6 +327,44 @@ or to any functional SRAM path. One March C- over 256 addresses is 10 x 256 =
 2,560 operations, and two backgrounds make 5,120. All 32 macros run in
 parallel, so a march takes about 5,200 cycles with the pipelines, against the
 limit of 20,000.
+
+How it is shown that test access adds no stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three runs show it, each on the design with the MBIST multiplexers and scan
+in place (figures of release 1.1, commit f2a41a4, ``make signoff`` from a
+clean checkout):
+
+- Latency on the RTL: the sign-off bench runs the RTL with the MBIST
+  multiplexers present and measures a release latency of 5 cycles (limit 8)
+  and a NAK loop of 8 cycles (limit 10) at both levels, with every run of the
+  bench giving the same figures (sign-off's bench check, 15 items at the
+  partition and at the top).
+- Latency on the final netlists: sign-off's gate-level simulation runs the
+  bench on the routed netlists of both levels and passes (24 items at each
+  level), so the netlists keep the RTL's cycle behaviour, MBIST and scan
+  included.
+- Timing of the macro paths at SS: the flat timing run of ``make signoff``
+  (``scripts/flat_timing.py``: the top and its eight partitions with the
+  sign-off parasitics of both levels) reports the worst path into the
+  macros' address pins, into their enable and write data pins, and out of
+  their read data, over all 32 macros, and fails on a negative one. The
+  figures below were read by that script on the release-1.1 layouts after
+  the release run; the paths are the same in func, mbist and capture, since
+  the MBIST multiplexer lies ahead of the macro input registers and the
+  compare behind the read register. Shift mode has the 10 ns shift clock.
+
+  ===============================  ===========  ==========
+  path                             setup at SS  hold at FF
+  ===============================  ===========  ==========
+  register to macro address        +533.9 ps    +23.5 ps
+  register to macro enable, data   +527.6 ps    +13.0 ps
+  macro read data to register      +614.3 ps    +149.9 ps
+  ===============================  ===========  ==========
+
+  Each path is one register and the macro with wire and buffers between
+  them, so the replay read in the NAK loop has 0.53 ns to spare at SS of
+  its 0.889 ns cycle.
 
 RTL freeze
 ----------
