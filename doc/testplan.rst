@@ -138,9 +138,59 @@ Retry after a NAK
      - no replayed or data flit follows, and ``txl5_ready`` stays high for
        the 60 cycles after the NAK is sent (no replay is due)
 
-Known gap: no run takes a NAK or a due ACK in the very cycle in which beat 0
-of a new flit is taken after an idle cycle. A copy of the retry controller
-whose choice for a starting flit ignores the flit start (so that a replay or
-control flit could start beside it) passes all 18 runs; the sign-off's
-mutant draw of the top found the matching survivor in link 1. A sweep of a
-NAK around a flit start on link 1 did not reach that cycle and was not kept.
+Flit start against a NAK or an ACK
+----------------------------------
+
+The ``errors`` run ends with three sweeps on link 1, after the other links
+have drained. Each step offers one new flit on ``txl1`` a number of cycles
+after the event under test, so that one step lands the event in the cycle in
+which beat 0 is taken after an idle cycle. In every step, each beat of the new
+flit must appear on ``phy1_tx`` three cycles after it is taken, equal to the
+beat taken outside the fields that the sender fills, and no other beat may
+appear between its beat 0 and its beat 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - what is judged
+   * - a NAK from the far end taken in the cycle in which beat 0 is taken
+       (specification, Retry: a data flit in progress is finished first)
+     - ``errors`` (link 1, 17 offsets from 8 cycles before to 8 cycles
+       after the new flit is offered, one flit lost on the wire before
+       each)
+     - the new flit as above; the replay of the lost flit begins on
+       ``phy1_tx`` at most 10 cycles after the NAK half, or at most 4
+       cycles after the last beat of a new flit still in transmission then
+   * - an ACK that falls due in the cycle in which beat 0 is taken
+       (specification, ACK and NAK control flits: a new data flit goes
+       before an ACK control flit)
+     - ``errors`` (link 1, 25 offsets from 0 to 24 cycles after one data
+       flit from the far end, the new flit's beats offered one cycle apart)
+     - the new flit as above, so no beat of a control flit lies between
+       its beats
+   * - a NAK requested in the cycle in which beat 0 is taken, for a far-end
+       half 0 that fails its CRC
+     - ``errors`` (link 1, 17 offsets from 0 to 16 cycles after the
+       far-end flit)
+     - the new flit as above; the NAK control flit begins on ``phy1_tx``
+       at most 7 cycles after the failed half, or in the cycle after the
+       last beat of a new flit begun before then
+
+Each sweep must reach its cycle. The bench reads the flit start, the flit
+boundary and the event inside link 1, prints a ``trace`` line for each step
+that reaches it and reports the count as ``start_clash_nak_cycles``,
+``start_clash_ack_cycles`` and ``start_clash_own_nak_cycles``. A count of 0
+fails the run. A NAK that the link owes cannot be due in that cycle, because
+``txl_ready`` is low while it is due, so the third sweep takes the cycle in
+which the receiver requests it. The probes inside the link are compiled only
+in ``tb/run.sh`` (``BENCH_PROBES``), which CI runs on the RTL, because the
+netlists of the gate-level runs have no such hierarchy. The sign-off's
+bench, gate-level and mutant runs judge the port checks alone.
+
+A copy of the retry controller whose choice for a starting flit ignores the
+flit start fails the ``errors`` run in the step of the first sweep that
+reaches the cycle, where beats 2 and 3 of the new flit differ on
+``phy1_tx``. The ACK sweep has not been run alone against
+that copy, so whether it would fail it by itself is not known.
