@@ -83,7 +83,9 @@ Pins
 ----
 
 The partition's PHY pins lie on its south edge. Each meets a BUFx2 of the
-top in the south strip, and the top's PHY port lies at the die edge below it.
+top in the south strip, and the top's PHY port lies at the die edge straight
+below it, so every link's PHY ports lie at the partition's pin positions
+shifted by the partition's x origin, and one PHY design abuts every link.
 The transmit-layer, delivery, configuration, event, MBIST and test pins lie on
 the north edge, with clock, reset and test pins in its middle.
 ``rdret_in[i]`` on the west edge and ``rdret_out[i]`` on the east edge lie at
@@ -128,13 +130,12 @@ each link's PHY pins lie at one x offset from the partition's. CI runs it on
 the placed partition (``make ci-pins``), and ``make check-pins`` runs it on
 both levels' tables.
 
-On the route stage of the closure layout the partition passes, and so do
-the top's sides and layers. The top fails on positions: 57 of the 288
-read-return bits lie off the partition's heights (plus the partitions' 4.86
-um), and some PHY ports of six links lie up to 0.3 um off their partition
-pins, because the M5 and M6 straps at the die's edges take those tracks and
-the floorplan puts each port on the nearest free one. Such a pin needs a jog
-between the die edge and the partition.
+Both levels' tables of release 1.2 pass (``make check-pins``). The top's
+straps are drawn where the partitions' pins leave room for them: its M6
+straps at heights of the partitions' own, and its M5 straps every 5.184 um,
+a pitch that divides the partitions' 186.624 um step, with the partition's
+M5 edge pins kept clear of that pattern (plan, Floorplan). Release 1.1 had
+57 read-return bits and the PHY pins of six links up to 0.19 um off.
 
 Clocks and resets
 -----------------
@@ -273,7 +274,8 @@ Pending items
 -------------
 
 The items below are open, each with its figure from the release run of
-f2a41a4 (release 1.1). The sign-off file ``signoff/pending`` is empty.
+fb2131e (release 1.2). The sign-off file ``signoff/pending`` is empty, and
+both levels pass under ``--release``.
 
 .. list-table::
    :header-rows: 1
@@ -281,18 +283,15 @@ f2a41a4 (release 1.1). The sign-off file ``signoff/pending`` is empty.
    * - item
      - figure
      - cause
-   * - ``signoff run --release`` at the top
-     - not run
-     - the top's record row was first written by the release run
+   * - setup at the top
+     - +2.5 ps at SS, inbound row pipeline from pair 3 to the middle
+     - 105 ps of the tree's skew against a 559 um path
    * - hold at the top
      - +0.7 ps at FF, switch register to a ``fab*_data`` port
      - outputs held against the top's mean arrival through a deep tree
    * - hold cells at the top
-     - 10,689 hold and delay cells (16,092 in release 1.0)
+     - 11,684 hold and delay cells (10,689 in release 1.1, 16,092 in 1.0)
      - the tree builder's tree, about 800 ps deep at SS, and its OCV
    * - partition budgets
      - all but the phy's 23 ps looser than derived
      - a flow on the derived budgets broke the slew limit at 26 top pins
-   * - pin positions
-     - read-return bits and part of the PHY pins up to 0.3 um off
-     - straps at the die edges take those tracks

@@ -332,7 +332,7 @@ How it is shown that test access adds no stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three runs show it, each on the design with the MBIST multiplexers and scan
-in place (figures of release 1.1, commit f2a41a4, ``make signoff`` from a
+in place (figures of release 1.2, commit fb2131e, ``make signoff`` from a
 clean checkout):
 
 - Latency on the RTL: the sign-off bench runs the RTL with the MBIST
@@ -349,22 +349,22 @@ clean checkout):
   sign-off parasitics of both levels) reports the worst path into the
   macros' address pins, into their enable and write data pins, and out of
   their read data, over all 32 macros, and fails on a negative one. The
-  figures below were read by that script on the release-1.1 layouts after
-  the release run; the paths are the same in func, mbist and capture, since
-  the MBIST multiplexer lies ahead of the macro input registers and the
-  compare behind the read register. Shift mode has the 10 ns shift clock.
+  paths are the same in func, mbist and capture, since the MBIST
+  multiplexer lies ahead of the macro input registers and the compare
+  behind the read register. Shift mode has the 10 ns shift clock.
 
   ===============================  ===========  ==========
   path                             setup at SS  hold at FF
   ===============================  ===========  ==========
-  register to macro address        +533.9 ps    +23.5 ps
-  register to macro enable, data   +527.6 ps    +13.0 ps
-  macro read data to register      +614.3 ps    +149.9 ps
+  register to macro address        +560.5 ps    +20.7 ps
+  register to macro enable, data   +528.2 ps    +14.6 ps
+  macro read data to register      +592.1 ps    +149.5 ps
   ===============================  ===========  ==========
 
   Each path is one register and the macro with wire and buffers between
-  them, so the replay read in the NAK loop has 0.53 ns to spare at SS of
-  its 0.889 ns cycle.
+  them, so the replay read in the NAK loop has more than 0.5 ns to spare at
+  SS of its 0.889 ns cycle. The release-1.1 layouts read within 27 ps of
+  these figures.
 
 RTL freeze
 ----------

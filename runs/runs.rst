@@ -224,3 +224,21 @@ paths, causes and fixes.
      - 0
      - 0
      - 5,827 um2
+   * - 15
+     - d2d_link
+     - release run of fb2131e under --release, SIGNOFF PASS
+     - +28.3 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - 5,788 um2
+   * - 15
+     - d2d_top
+     - release run of fb2131e under --release, SIGNOFF PASS
+     - +2.5 ps
+     - 0
+     - +0.7 ps
+     - 0
+     - 0
+     - 5,849 um2
