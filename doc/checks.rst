@@ -48,6 +48,15 @@ Limits
    * - flat setup and hold WNS
      - not negative in any mode or corner
      - ``flat_timing.py``
+   * - top's registers under a tap against the partitions' port registers
+     - within 20 ps at SS and 10 ps at FF, in func
+     - ``flat_timing.py``
+   * - hold and delay cells
+     - at most 3,000 a partition and 8,000 at the top
+     - ``hold_chains.py``
+   * - placed cells of the die (8 partitions and the top)
+     - at most 335,000
+     - ``hold_chains.py``
    * - pin edge and layer
      - as the floorplan plans
      - ``check_pins.py``
@@ -206,6 +215,40 @@ The figures are ``flat_setup_wns_ps_<mode>_<corner>``,
 fails on a negative WNS, on any file the session cannot read, on an error or
 a "not found" message in the log, and on a result line that is missing or
 cannot be read.
+
+A clock gate whose test enable is held at 1 passes no edge in the timer, nor
+one whose function enable is held at 1. The test enable is released to 0,
+and a function enable held at 1, or held at 0 behind a test enable that
+opens the gate, is set to don't care, so that every gate is timed as open as
+it is in that mode.
+
+The session also measures the clock alignment of the two levels. A pair's
+tap is the cell that drives both partitions' clock pins. The top's
+registers in its clock fanout are compared with the partitions' port
+registers, those on paths from or to their data pins, and the difference of
+the two mean late arrivals is the pair's alignment. The middle group, the
+registers around the register block's clock gate, is compared with the
+partitions of its tap, or with all of them when it hangs ahead of every
+tap. The session also gives the mean arrival of the gated (``clk_axi``) and
+free registers beside that gate and the worst hold between ``clk`` and
+``clk_axi``. Func is judged, within 20 ps at SS and 10 ps at FF; the other
+modes' figures are printed. With ``--require-taps``, as ``make signoff``
+runs it, a die without pair taps or without the gated clock fails.
+
+Hold and delay cells
+--------------------
+
+``hold_chains.py`` reads a level's final DEF and netlist with the kit's and
+the macros' LEF for pin directions. A hold or delay cell is one that
+``cell_classes.py`` counts as such. Connected hold cells form one chain, and
+the chain is named by its two ends, seen through port buffers and single-load
+repeaters: a port by its bus, a partition pin by its bus, a scan input, a
+register, a macro or other logic. The table gives chains and cells by
+interface, with the level's placed cells. With the partition's DEF as well,
+the script counts the die as the top's placed cells and the partition's times
+the number of copies in the top's DEF. It fails on a limit that is exceeded,
+on a hold cell that lies in only one of the two files, on a pin of unknown
+direction and on a file that it cannot read or parse.
 
 Tests
 -----

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Flat setup and hold across the top and its eight partitions, in every mode at both corners."""
+"""Flat setup and hold across the top and its eight partitions in every mode at both corners, with the
+clock alignment of the two levels."""
 
 import argparse
 import os
@@ -44,6 +45,8 @@ def run_session(args, mode, corner, work):
         "FLAT_PARTITION_SPEF": str(Path(args.partition_spef).resolve()) if args.partition_spef else "",
         "FLAT_INSTANCES": " ".join(args.instances),
         "FLAT_SDC": str((Path(args.sdc_dir) / f"{mode}.sdc").resolve()),
+        "FLAT_PROPAGATE": "1" if args.propagated_clocks else "0",
+        "FLAT_REQUIRE_TAPS": "1" if args.require_taps else "0",
     })
     command = shlex.split(os.environ.get("TIMER", "sta -no_splash -no_init -exit")) + [str(TCL)]
     log = work / f"{mode}_{corner}.log"
@@ -60,7 +63,152 @@ def run_session(args, mode, corner, work):
     return mode, corner, code, output, log
 
 
-def judge(mode, corner, code, output, log, macros):
+class Reader:
+    def __init__(self, results, where, log, problems):
+        self.results, self.where, self.log, self.problems = results, where, log, problems
+
+    def text(self, key):
+        if key not in self.results:
+            self.problems.append(f"{self.where}: no {key} line in {self.log}")
+        return self.results.get(key)
+
+    def number(self, key, allow_none=False):
+        value = self.text(key)
+        if value is None or (allow_none and value == "none"):
+            return value
+        try:
+            return float(value)
+        except ValueError:
+            self.problems.append(f"{self.where}: unreadable {key} '{value}' in {self.log}")
+            return None
+
+    def group(self, key, label):
+        count = self.number(f"{key}_count")
+        if count is None:
+            return None, None
+        if count == 0:
+            self.problems.append(f"{self.where}: {label} is empty")
+            return 0, None
+        return int(count), self.number(f"{key}_mean")
+
+
+def judge_alignment(mode, corner, results, log, args):
+    figures = {}
+    problems = []
+    where = f"{mode} {corner}"
+    read = Reader(results, where, log, problems)
+    suffix = f"{mode}_{corner}"
+    taps = read.text("taps")
+    if taps is None:
+        return figures, problems
+    if taps == "none":
+        if args.require_taps:
+            problems.append(f"{where}: the clock has no pair taps")
+        return figures, problems
+    if read.text("clocks") != "propagated":
+        problems.append(f"{where}: clock alignment needs propagated clocks (SPEF or --propagated-clocks)")
+        return figures, problems
+    count = read.number("taps")
+    if not count:
+        problems.append(f"{where}: no pair taps measured")
+        return figures, problems
+
+    # Only func mode is judged, because the other modes time the same clock
+    # tree. Their figures are printed all the same.
+    window = args.align_slow_ps if corner == "slow" else args.align_fast_ps
+    judged = mode == "func"
+
+    def check(label, value):
+        if judged and value is not None and abs(value) > window:
+            problems.append(f"{where}: {label} alignment {value:+.1f} ps, over the {window:g} ps window")
+
+    port_means = {}
+    for pair in range(int(count)):
+        name = f"pair{pair}"
+        tap = read.text(f"{name}_tap")
+        figures[f"flat_{name}_tap_arrival_ps_{suffix}"] = read.number(f"{name}_tap_arrival")
+        for side in (0, 1):
+            pin = (read.text(f"{name}_pin{side}") or f"pin{side}").removesuffix("/clk")
+            figures[f"flat_{name}_{pin}_clk_arrival_ps_{suffix}"] = read.number(f"{name}_pin{side}_arrival")
+        top_count, top_mean = read.group(f"{name}_top", f"the top's register group of pair {pair} ({tap})")
+        port_count, port_mean = read.group(f"{name}_port", f"the port register group of pair {pair}")
+        figures[f"flat_{name}_top_registers_{suffix}"] = top_count
+        figures[f"flat_{name}_top_mean_ps_{suffix}"] = top_mean
+        figures[f"flat_{name}_top_min_ps_{suffix}"] = read.number(f"{name}_top_min", allow_none=True)
+        figures[f"flat_{name}_top_max_ps_{suffix}"] = read.number(f"{name}_top_max", allow_none=True)
+        figures[f"flat_{name}_port_registers_{suffix}"] = port_count
+        figures[f"flat_{name}_port_mean_ps_{suffix}"] = port_mean
+        port_means[pair] = port_mean
+        if top_mean is not None and port_mean is not None:
+            alignment = top_mean - port_mean
+            figures[f"flat_{name}_alignment_ps_{suffix}"] = alignment
+            check(f"pair {pair} ({tap})", alignment)
+
+    gate = read.text("axi_gate")
+    if gate is None:
+        return figures, problems
+    if gate == "none":
+        if args.require_taps:
+            problems.append(f"{where}: no clock is generated at a clock gate")
+        return figures, problems
+    axi_count, axi_mean = read.group("axi", f"the register group behind {gate}")
+    free_count, free_mean = read.group("free", f"the free register group beside {gate}")
+    figures[f"flat_axi_registers_{suffix}"] = axi_count
+    figures[f"flat_axi_mean_ps_{suffix}"] = axi_mean
+    figures[f"flat_free_registers_{suffix}"] = free_count
+    figures[f"flat_free_mean_ps_{suffix}"] = free_mean
+    if axi_mean is not None and free_mean is not None:
+        figures[f"flat_axi_minus_free_ps_{suffix}"] = axi_mean - free_mean
+    figures[f"flat_hold_clk_to_axi_ps_{suffix}"] = read.number("hold_into_axi", allow_none=True)
+    figures[f"flat_hold_axi_to_clk_ps_{suffix}"] = read.number("hold_from_axi", allow_none=True)
+
+    # the middle group against the partitions of the tap it hangs on
+    middle_count, middle_mean = read.group("middle", f"the middle register group around {gate}")
+    figures[f"flat_middle_registers_{suffix}"] = middle_count
+    figures[f"flat_middle_mean_ps_{suffix}"] = middle_mean
+    pair = read.text("middle_pair")
+    if pair is None:
+        return figures, problems
+    if pair == "root":
+        means = [mean for mean in port_means.values() if mean is not None]
+        if middle_mean is not None and len(means) == len(port_means):
+            alignment = middle_mean - sum(means) / len(means)
+            figures[f"flat_middle_alignment_ps_{suffix}"] = alignment
+            check("middle group (on the root, against all pairs)", alignment)
+        return figures, problems
+    if not pair.isdigit() or int(pair) not in port_means:
+        problems.append(f"{where}: the middle group hangs on pair {pair}, which was not measured")
+        return figures, problems
+    pair = int(pair)
+    figures[f"flat_middle_pair_{suffix}"] = pair
+    if middle_mean is not None and port_means[pair] is not None:
+        alignment = middle_mean - port_means[pair]
+        figures[f"flat_middle_alignment_ps_{suffix}"] = alignment
+        check(f"middle group (on pair {pair})", alignment)
+
+    # The pair's own leaves are judged apart from the middle group, which
+    # would otherwise outweigh them in the pair's mean.
+    leaf_count = read.number(f"pair{pair}_leaf_count")
+    if leaf_count:
+        leaf_mean = read.number(f"pair{pair}_leaf_mean")
+        figures[f"flat_pair{pair}_leaf_registers_{suffix}"] = int(leaf_count)
+        figures[f"flat_pair{pair}_leaf_mean_ps_{suffix}"] = leaf_mean
+        if leaf_mean is not None and port_means[pair] is not None:
+            alignment = leaf_mean - port_means[pair]
+            figures[f"flat_pair{pair}_leaf_alignment_ps_{suffix}"] = alignment
+            check(f"pair {pair} leaves", alignment)
+    return figures, problems
+
+
+def show(value):
+    if value is None or isinstance(value, str):
+        return "none"
+    if isinstance(value, int):
+        return str(value)
+    return f"{value:.1f}"
+
+
+def judge(mode, corner, code, output, log, args):
     problems = []
     figures = {}
     for message in re.findall(r"^FLAT ERROR (.*)$", output, re.M):
@@ -87,6 +235,7 @@ def judge(mode, corner, code, output, log, macros):
         figures[f"flat_{check}_{kind}_ps_{mode}_{corner}"] = value
         if kind == "wns" and value < 0:
             problems.append(f"{mode} {corner}: {check} slack {value:.1f} ps")
+    macros = args.macros
     if results.get("macros") != str(macros):
         problems.append(f"{mode} {corner}: {results.get('macros')} retry buffer macros found, expected {macros}")
     elif macros:
@@ -99,7 +248,10 @@ def judge(mode, corner, code, output, log, macros):
             figures[f"flat_{key}_ps_{mode}_{corner}"] = value
             if value < 0:
                 problems.append(f"{mode} {corner}: {key.replace('_', ' ')} slack {value:.1f} ps")
-    return figures, problems
+
+    aligned, found = judge_alignment(mode, corner, results, log, args)
+    figures.update(aligned)
+    return figures, problems + found
 
 
 def main():
@@ -119,6 +271,13 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build" / "scripts" / "flat_timing"))
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
+    parser.add_argument("--propagated-clocks", action="store_true",
+                        help="propagate the clocks without parasitics, to measure the tree of a netlist without SPEF")
+    parser.add_argument("--require-taps", action="store_true",
+                        help="fail unless every pair of partitions has its own clock tap and the gated clock is found")
+    parser.add_argument("--align-slow-ps", type=float, default=20.0,
+                        help="largest alignment between the top's registers and the partitions' at the slow corner")
+    parser.add_argument("--align-fast-ps", type=float, default=10.0, help="the same at the fast corner")
     args = parser.parse_args()
     if bool(args.top_spef) != bool(args.partition_spef):
         parser.error("give both SPEF files or neither")
@@ -126,7 +285,8 @@ def main():
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     if not args.top_spef:
-        print("note: no parasitics, so these slacks are from wire estimates with ideal clocks")
+        clocks = "propagated" if args.propagated_clocks else "ideal"
+        print(f"note: no parasitics, so these slacks are from wire estimates with {clocks} clocks")
     sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         outcomes = list(pool.map(lambda pair: run_session(args, *pair, work), sessions))
@@ -136,9 +296,9 @@ def main():
         mode, corner, _, output, _ = outcome
         for note in re.findall(r"^FLAT NOTE (?!no parasitics)(.*)$", output, re.M):
             print(f"note: {mode} {corner}: {note}")
-        figures, found = judge(*outcome, args.macros)
+        figures, found = judge(*outcome, args)
         for name, value in figures.items():
-            print(f"FIGURE {name} {value:.1f}")
+            print(f"FIGURE {name} {show(value)}")
         problems += found
     for problem in problems:
         print(f"FAIL flat_timing: {problem}")

@@ -71,7 +71,65 @@ def test_gate_held_open_by_scan_enable_is_timed(tmp_path):
     assert "FIGURE flat_hold_wns_ps_shift_slow " in result.stdout
 
 
-def test_gate_open_only_by_test_enable_fails(tmp_path):
+def test_gate_open_only_by_test_enable_is_timed_open(tmp_path):
     result = run_gated(tmp_path, "gate_held")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "u_gate, open only by its test enable" in result.stdout
+    assert "FIGURE flat_hold_wns_ps_shift_slow " in result.stdout
+
+
+def test_gated_clock_figures(tmp_path):
+    result = run_gated(tmp_path, "gated")
+    assert result.returncode == 0, result.stdout + result.stderr
+    for name in ("pair0_alignment_ps", "axi_minus_free_ps", "middle_alignment_ps", "hold_clk_to_axi_ps",
+                 "hold_axi_to_clk_ps"):
+        assert f"FIGURE flat_{name}_shift_slow " in result.stdout
+
+
+def run_taps(tmp_path, case, *extra):
+    command = [sys.executable, str(SCRIPT), "--top", "top", "--instances", "u_link0", "u_link1",
+               "--top-netlist", str(CASES / case / "top.v"), "--partition-netlist", str(CASES / "taps" / "part.v"),
+               "--sdc-dir", str(CASES / "taps"), "--modes", "func", "--macros", "0", "--work", str(tmp_path)]
+    return subprocess.run(command + list(extra), capture_output=True, text=True, check=False)
+
+
+def test_aligned_taps_pass(tmp_path):
+    result = run_taps(tmp_path, "taps", "--propagated-clocks", "--require-taps")
+    assert result.returncode == 0, result.stdout + result.stderr
+    # the free gate's enable is the inverted scan_en, held at 1
+    assert "note: func slow: function enable released on free_gate" in result.stdout
+    for corner in ("slow", "fast"):
+        for name in ("pair0_tap_arrival_ps", "pair0_u_link0_clk_arrival_ps", "pair0_top_mean_ps",
+                     "pair0_port_mean_ps", "pair0_alignment_ps", "middle_alignment_ps", "axi_minus_free_ps"):
+            assert f"FIGURE flat_{name}_func_{corner} " in result.stdout
+        assert f"FIGURE flat_pair0_top_registers_func_{corner} 4" in result.stdout
+        assert f"FIGURE flat_pair0_port_registers_func_{corner} 4" in result.stdout
+        assert f"FIGURE flat_middle_registers_func_{corner} 2" in result.stdout
+        assert f"FIGURE flat_free_registers_func_{corner} 1" in result.stdout
+        assert f"FIGURE flat_hold_axi_to_clk_ps_func_{corner} none" not in result.stdout
+
+
+def test_late_leaves_fail(tmp_path):
+    # ten buffers ahead of the top's leaf registers where the partitions have two
+    result = run_taps(tmp_path, "late_leaves", "--propagated-clocks", "--corners", "slow")
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "u_gate is open only by its test enable" in result.stdout
+    assert "FAIL flat_timing: func slow: pair 0 (clock_tap) alignment +" in result.stdout
+    assert "FAIL flat_timing: func slow: pair 0 leaves alignment +" in result.stdout
+    assert "middle group" not in result.stdout
+
+
+def test_split_taps_fail_when_required(tmp_path):
+    result = run_taps(tmp_path, "split_taps", "--propagated-clocks", "--corners", "slow", "--require-taps")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert ("FAIL flat_timing: func slow: no clock tap: u_link0/clk and u_link1/clk have different drivers"
+            " (clock_tap/Y, other_clock_tap/Y)") in result.stdout
+
+    result = run_taps(tmp_path, "split_taps", "--propagated-clocks", "--corners", "slow")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "note: func slow: no clock taps, so no alignment" in result.stdout
+
+
+def test_alignment_with_ideal_clocks_fails(tmp_path):
+    result = run_taps(tmp_path, "taps", "--corners", "slow")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL flat_timing: func slow: clock alignment needs propagated clocks" in result.stdout

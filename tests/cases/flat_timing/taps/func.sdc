@@ -1,0 +1,5 @@
+create_clock -name clk -period 500 [get_ports clk]
+create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 1 [get_pins u_gate/GCLK]
+set_case_analysis 0 [get_ports scan_en]
+set_input_delay 200 -clock clk [get_ports {d clk_axi_en}]
+set_output_delay 0 -clock clk [get_ports q]
