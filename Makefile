@@ -173,6 +173,12 @@ PARTITION_VIEWS = $(foreach corner,ss tt ff,$(BUILD)/d2d_link/6_final/d2d_link_$
 
 d2d_link-views: $(PARTITION_VIEWS)
 
+# Each view comes with the mean clock arrival at the partition's port
+# registers at its corner, which the top's clock trunk aligns its own
+# registers to.
+$(BUILD)/d2d_link/6_final/d2d_link_%.insertion: $(BUILD)/d2d_link/6_final/d2d_link_%.lib
+	@test -s $@
+
 $(BUILD)/d2d_link/3_place/d2d_link.noscan.v $(BUILD)/d2d_link/scan_map.tsv: $(BUILD)/d2d_link/3_place/d2d_link.odb
 # The abstract with its pin strips opened, from the routed DEF, and M6 closed
 # below the partition's free north band (133.92 - 20 um).
@@ -181,6 +187,7 @@ $(BUILD)/d2d_link/6_final/d2d_link.lef: $(BUILD)/d2d_link/6_final/d2d_link.gds f
 
 $(BUILD)/d2d_top/2_floorplan/inputs.sum: $(PARTITION_VIEWS)
 $(BUILD)/d2d_top/3_place/inputs.sum: $(PARTITION_VIEWS) $(BUILD)/d2d_link/scan_map.tsv
+$(BUILD)/d2d_top/4_cts/inputs.sum: $(BUILD)/d2d_link/6_final/d2d_link_ss.insertion $(BUILD)/d2d_link/6_final/d2d_link_ff.insertion
 
 # equivalence of the placed, stitched partition with its rtl
 $(BUILD)/d2d_link/eq/inputs.sum: FORCE $(BUILD)/d2d_link/3_place/d2d_link.noscan.v $(BUILD)/d2d_link/1_synth/d2d_link.v $(d2d_link_RTL) $(SLOW_LIBS) $(wildcard tools/equivalence/*)

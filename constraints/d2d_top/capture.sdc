@@ -3,9 +3,9 @@ create_clock -name clk -period 888.888 [get_ports clk]
 set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ u_clocks*" *]
 
 # With scan_en low the register block's clock gate follows clk_axi_en as in
-# functional use, high in every second cycle, so clk_axi is timed as clk
-# divided by two here too.
-create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 [get_pins -of_objects $axi_gate -filter "direction == output"]
+# functional use, high in every second cycle. Each passed pulse is high for
+# one clk phase, so clk_axi has the edges 1, 2 and 5 of clk here too.
+create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} [get_pins -of_objects $axi_gate -filter "direction == output"]
 
 # at-speed capture, functional paths into every flop
 set_case_analysis 1 [get_ports test_mode]

@@ -3,8 +3,9 @@ create_clock -name clk -period 888.888 [get_ports clk]
 set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ u_clocks*" *]
 
 # The register block's clock gate passes every second clk pulse, as clk_axi_en
-# is high in every second cycle, so clk_axi is timed as clk divided by two.
-create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 [get_pins -of_objects $axi_gate -filter "direction == output"]
+# is high in every second cycle. Each passed pulse is high for one clk phase,
+# so clk_axi has the edges 1, 2 and 5 of clk, not a 50% duty cycle.
+create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} [get_pins -of_objects $axi_gate -filter "direction == output"]
 
 # memory test, the sequencer drives every link's macros
 set_case_analysis 0 [get_ports test_mode]

@@ -10,12 +10,14 @@ foreach inst [instances_of fakeram_256x128] {
   [$inst findITerm clk] disconnect
 }
 
-# register tree
+# Register tree. Leaf clusters of up to 40 registers within 60 um and a
+# BUFx24 root take the tree from five levels to four, 30 ps shorter at SS,
+# with half the clock buffers (run record "A designed clock trunk").
 set buffers {}
-foreach size {4 6f 8 12f} {
+foreach size {4 6f 8 12f 16f} {
   lappend buffers [[lindex [masters_matching BUFx${size}_ASAP7_75t_R] 0] getName]
 }
-clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -max_skew 20
+clock_tree_synthesis -buf_list $buffers -root_buf [[lindex [masters_matching BUFx24_ASAP7_75t_R] 0] getName] -max_skew 20 -sink_clustering_size 40 -sink_clustering_max_diameter 60
 
 # constraints behind the tree
 set ::clock_tree_built 1
@@ -128,6 +130,7 @@ set buffers_before [dict get [count_cells] buffers]
 
 # Hold is repaired 8 ps past its need, as the partition's hold read 4 to 6 ps
 # worse in the whole die than alone.
+allow_delay_cells
 repair_timing -hold -hold_margin 8 -skip_pin_swap
 detailed_placement
 estimate_parasitics -placement

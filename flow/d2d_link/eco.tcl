@@ -5,6 +5,7 @@ set block [stage_block]
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_signoff_parasitics $::env(PARASITICS_DIR)
+allow_delay_cells
 
 # north band held free of M6 while wires are redone
 set band [odb::dbObstruction_create $block [layer_named M6] 0 [dbu [expr {$die_height - $north_band}]] [dbu $die_width] [dbu $die_height]]

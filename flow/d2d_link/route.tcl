@@ -9,6 +9,7 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set band [odb::dbObstruction_create $block [layer_named M6] 0 [dbu [expr {$die_height - $north_band}]] [dbu $die_width] [dbu $die_height]]
 
 # global route
+allow_delay_cells
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_brief $::env(STAGE_DIR)/global_route.txt

@@ -50,4 +50,5 @@ check_routed $::env(STAGE_DIR) $router_markers_allowed
 
 extract_parasitics -for_timing
 report_stage $::env(STAGE_DIR)
+report_clock_trunk $::env(STAGE_DIR)/trunk.txt
 save_stage $::env(DESIGN)

@@ -16,19 +16,21 @@ proc cell_places {} {
   return $places
 }
 
-# One round on the sign-off parasitics: the failing setup paths with as few
-# cells as serve, then hold only where it fails. On the top's first layout a
+# One round on the sign-off parasitics: the level's own edits, if any, the
+# failing setup paths with as few cells as serve, then hold only where it
+# fails. On the top's first layout a
 # round that also ran the design repair and a hold repair at zero margin
 # added 1,088 hold cells on delivery paths that met hold at sign-off, and
 # setup fell from -4 to -38 ps. Nets of new, resized or moved cells lose
 # their wires and are routed again.
-proc eco_round {route_options} {
+proc eco_round {route_options {edits {}}} {
   set folder $::env(STAGE_DIR)
   report_stage_brief $folder/before.txt
 
   remove_fillers
   set before [cell_places]
   global_route -start_incremental
+  uplevel #0 $edits
   repair_timing -setup -skip_pin_swap -few_cells
   if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin 0 -skip_pin_swap

@@ -193,3 +193,23 @@ proc report_clock_arrival {summary} {
   puts $summary [format "port registers: farthest %.1f ps from the mean (%s)" $worst $worst_name]
 }
 
+
+# the trunk's buffers and the partitions' clock pins, late arrival at each
+# corner loaded
+proc report_clock_trunk {path} {
+  set report [open $path w]
+  foreach inst [[stage_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clock_(root|trunk_|tap_|align_|free_gate)} $name] || [[$inst getMaster] getName] eq "d2d_link"} {
+      if {[[$inst getMaster] getName] eq "d2d_link"} {
+        set pin [get_pins $name/clk]
+      } else {
+        set pin [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+      }
+      lassign [center_of $inst] x y
+      puts $report [format "%-24s %-22s x %7.1f um  %6.1f ps" $name [[$inst getMaster] getName] [microns $x] \
+        [get_property $pin arrival_max_rise]]
+    }
+  }
+  close $report
+}
