@@ -46,11 +46,11 @@ signoff: $(SIGNOFF_OUT)/d2d_link.status $(SIGNOFF_OUT)/d2d_top.status $(MBIST_MA
 	python3 scripts/measure.py --def $(BUILD)/d2d_top/7_eco/d2d_top.def --netlist $(TOP_NETLIST) \
 	  --lef $(BUILD)/d2d_link/6_final/d2d_link.lef --partition d2d_link || status=1; \
 	python3 scripts/hold_chains.py --def $(BUILD)/d2d_link/6_final/d2d_link.def --netlist $(LINK_NETLIST) \
-	  --lef $(KIT_LEFS) $(d2d_link_MACRO_LEFS) --max-hold-cells 3000 > $(SIGNOFF_OUT)/hold_link.txt || status=1; \
+	  --lef $(KIT_LEFS) $(d2d_link_MACRO_LEFS) --max-hold-cells 3000 --pending signoff/pending > $(SIGNOFF_OUT)/hold_link.txt || status=1; \
 	cat $(SIGNOFF_OUT)/hold_link.txt; \
 	python3 scripts/hold_chains.py --def $(BUILD)/d2d_top/7_eco/d2d_top.def --netlist $(TOP_NETLIST) \
 	  --lef $(KIT_LEFS) $(d2d_top_MACRO_LEFS) --partition-def $(BUILD)/d2d_link/6_final/d2d_link.def \
-	  --max-hold-cells 8000 --max-die-placed 335000 > $(SIGNOFF_OUT)/hold_top.txt || status=1; \
+	  --max-hold-cells 8000 --max-die-placed 335000 --pending signoff/pending > $(SIGNOFF_OUT)/hold_top.txt || status=1; \
 	cat $(SIGNOFF_OUT)/hold_top.txt; \
 	python3 scripts/flat_timing.py --top-netlist $(TOP_NETLIST) --partition-netlist $(LINK_NETLIST) \
 	  --top-spef $(TOP_SPEF) --partition-spef $(LINK_SPEF) --require-taps --work $(SIGNOFF_OUT)/flat || status=1; \

@@ -227,9 +227,9 @@ tap is the cell that drives both partitions' clock pins. The top's
 registers in its clock fanout are compared with the partitions' port
 registers, those on paths from or to their data pins, and the difference of
 the two mean late arrivals is the pair's alignment. The middle group, the
-registers around the register block's clock gate, is compared with the
-partitions of its tap, or with all of them when it hangs ahead of every
-tap. The session also gives the mean arrival of the gated (``clk_axi``) and
+registers around the register block's clock gate, is judged against the
+partitions of its tap when it hangs on a pair's tap; hung on a tap of its
+own, its offset against all pairs is reported and not judged. The session also gives the mean arrival of the gated (``clk_axi``) and
 free registers beside that gate and the worst hold between ``clk`` and
 ``clk_axi``. Func is judged, within 20 ps at SS and 10 ps at FF; the other
 modes' figures are printed. With ``--require-taps``, as ``make signoff``
@@ -248,7 +248,9 @@ interface, with the level's placed cells. With the partition's DEF as well,
 the script counts the die as the top's placed cells and the partition's times
 the number of copies in the top's DEF. It fails on a limit that is exceeded,
 on a hold cell that lies in only one of the two files, on a pin of unknown
-direction and on a file that it cannot read or parse.
+direction and on a file that it cannot read or parse. A limit that the
+sign-off pending file lists under the level's name, ``hold_chains`` and the
+limit's name is reported as open with that row's reason.
 
 Tests
 -----

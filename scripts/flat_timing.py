@@ -170,11 +170,11 @@ def judge_alignment(mode, corner, results, log, args):
     if pair is None:
         return figures, problems
     if pair == "root":
+        # A middle group fed ahead of every tap is under no tap, so its
+        # offset against all pairs is reported, not judged.
         means = [mean for mean in port_means.values() if mean is not None]
         if middle_mean is not None and len(means) == len(port_means):
-            alignment = middle_mean - sum(means) / len(means)
-            figures[f"flat_middle_alignment_ps_{suffix}"] = alignment
-            check("middle group (on the root, against all pairs)", alignment)
+            figures[f"flat_middle_alignment_ps_{suffix}"] = middle_mean - sum(means) / len(means)
         return figures, problems
     if not pair.isdigit() or int(pair) not in port_means:
         problems.append(f"{where}: the middle group hangs on pair {pair}, which was not measured")

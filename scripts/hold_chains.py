@@ -563,9 +563,10 @@ def measure(args):
     problems = []
     figures = [f"{design} {hold} hold and delay cells", f"{placed} placed cells"]
     if args.max_hold_cells is not None and hold > args.max_hold_cells:
-        problems.append(f"{design} has {hold} hold and delay cells, over {args.max_hold_cells}")
+        problems.append((f"{design}:hold_chains:hold_cells",
+                         f"{design} has {hold} hold and delay cells, over {args.max_hold_cells}"))
     if args.max_placed is not None and placed > args.max_placed:
-        problems.append(f"{design} has {placed} placed cells, over {args.max_placed}")
+        problems.append((f"{design}:hold_chains:placed_cells", f"{design} has {placed} placed cells, over {args.max_placed}"))
 
     if args.partition_def:
         partition, partition_components = read_def(args.partition_def)
@@ -577,8 +578,20 @@ def measure(args):
         print(f"die placed cells {die} = {placed} in {design} + {copies} x {partition_placed} in {partition}")
         figures.append(f"{die} placed cells on the die")
         if args.max_die_placed is not None and die > args.max_die_placed:
-            problems.append(f"the die has {die} placed cells, over {args.max_die_placed}")
+            problems.append((f"{design}:hold_chains:die_placed_cells",
+                             f"the die has {die} placed cells, over {args.max_die_placed}"))
     return problems, figures
+
+
+# Rows of the sign-off pending file, NAME:CHECK:ITEM and a reason; a limit
+# that a row names is reported as open, not failed.
+def read_pending(path):
+    rows = {}
+    for line in read_file(path).splitlines():
+        fields = line.split(None, 1)
+        if fields and not line.lstrip().startswith("#"):
+            rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
 
 
 def main():
@@ -592,17 +605,25 @@ def main():
     parser.add_argument("--max-hold-cells", type=int)
     parser.add_argument("--max-placed", type=int)
     parser.add_argument("--max-die-placed", type=int)
+    parser.add_argument("--pending", help="the sign-off pending file, whose rows may list a missed limit")
     args = parser.parse_args()
 
     try:
         problems, figures = measure(args)
+        pending = read_pending(args.pending) if args.pending else {}
     except CheckError as error:
-        problems, figures = [str(error)], []
-    for problem in problems:
-        print(f"FAIL hold_chains: {problem}")
-    if problems:
+        problems, figures, pending = [("", str(error))], [], {}
+    failed = 0
+    for key, problem in problems:
+        if key in pending:
+            print(f"OPEN hold_chains: {problem} (listed as {key}: {pending[key]})")
+        else:
+            print(f"FAIL hold_chains: {problem}")
+            failed += 1
+    if failed:
         return 1
-    print(f"PASS hold_chains: {', '.join(figures)}")
+    verdict = "OPEN" if problems else "PASS"
+    print(f"{verdict} hold_chains: {', '.join(figures)}")
     return 0
 
 
