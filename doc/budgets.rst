@@ -137,12 +137,81 @@ misses").
      - 4293
      - 4270, 4270
 
-The phy pins are driven by the strip's BUFx2, and their minimum delays are 0
-like every other pin's. The partition's flow repairs every input's hold 35
-ps early; the phy pins took 65 ps while the top could not repair the abutted
-nets, and take 35 ps since the strip holds buffers where the top repairs
-hold. That took 3,508 cells out of each partition (43,316 to 39,808 placed)
-and added 337 hold cells in the strip.
+Hold at the partition's inputs
+------------------------------
+
+Every minimum delay is 0 in the sign-off constraints. In the die an input's
+hold is read from the top's mean clock arrival (a port or strip buffer ahead
+of the pin) or from a top register, to the partition's register behind the
+pin, and the partition alone sees neither the 5% derates on the top's share
+of the tree nor the offset between the top's registers and its own. Its flow
+therefore repairs each input's hold as if the input came that much early,
+less the least delay of the top's cell ahead of the pin:
+
+.. math::
+
+   m = 0.05\,t_{top} + w_{FF} - d_{min}
+
+with the top's share of the tree at FF, the arrival at the partition clock
+pin, :math:`t_{top}` = 252 ps (233 to 252 ps on the routed trunk), the
+offset at FF between the top's mean arrival, which is the ports' reference,
+and the partitions' port registers, :math:`w_{FF}`, and :math:`d_{min}` the
+early delay at FF of the cell ahead of the pin. The plan took the alignment
+window of 10 ps for :math:`w_{FF}`. On sign-off's parasitics of the first
+trunk layout the west taps reached their partitions' pins up to 30 ps later
+against the top's mean than the east ones, and the partitions' inputs there
+missed hold by up to 30.6 ps at FF (1,528 endpoints, which an ECO at the top
+mended with 12,346 hold cells). The margin therefore takes the measured 30
+ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - cell ahead of the pin at the top
+     - least delay at FF (ps)
+     - margin (ps)
+     - repaired as early as (ps)
+   * - ``phy_rx_*``, ``phy_link_up``
+     - strip buffer (BUFx2)
+     - 12
+     - 30.6
+     - 31
+   * - ``txl_*``, ``test_mode``, ``scan_en``, ``mbist_mode``, ``scan_in``
+     - port buffer (BUFx2)
+     - 12
+     - 30.6
+     - 31
+   * - ``rdret_in``
+     - port buffer at link 0, the neighbour's register elsewhere
+     - 12
+     - 30.6
+     - 31
+   * - ``dlv_grant``, ``rst_n``, ``cfg_*``, ``mbist_cmd_*``
+     - top register under the same tap (clock to output)
+     - 32
+     - below 0
+     - 0
+
+The register-fed inputs share their clock with the launching register up to
+the tap, so the offset between taps does not reach them. With the window of
+10 ps the rule gives 11 ps, and a flow on that margin left the partition
+2,790 hold and delay cells, which the top's hold misses then undid. On
+release 1.2's tree the rule with the window gives 12 to 15 ps against the 35
+ps that the flow used on every input. The flow keeps its 8 ps repair margin
+on top, because the partition's hold read 4 to 6 ps worse in the die than
+alone; it goes once a flat run of both levels at FF passes without it. The
+partition's hold repair now uses the kit's delay cells too, as the top's
+does (run record "A designed clock trunk").
+
+At the top the ``fab*`` outputs and the strip's ``phy*_tx_*`` outputs keep
+the specification's minimum of 0. The top sees both clock paths of those
+ports (its own registers, and the partitions' through their timing views),
+so no die-level term adds to them, and the top's flow repairs them to 0 with
+its own margins (5 ps at global route, 3 ps after routing, none in the ECO
+on sign-off's parasitics). The shorter tree lowers what they need: each such
+path pays 5% of its register's clock latency, about 18 ps at FF on the
+trunk against 23 ps on release 1.2's tree.
 
 The ``dlv_valid`` and ``dlv_stack`` outputs set the switch's select, which
 fans out to 1,024 multiplexers. The other delivery outputs share the budget
@@ -170,7 +239,7 @@ Other top ports
        transmit-layer ports on the same edge
    * - ``axi_rst_n``
      - ``clk_axi``
-     - 960 (480 in capture)
+     - 960
      - comes with the AXI master's signals
    * - ``test_mode``, ``scan_en``, ``mbist_mode``
      - ``clk``
@@ -182,8 +251,10 @@ Other top ports
      - 4000 in shift, 200 otherwise
      - tester pins at 40% of the 10 ns shift cycle
 
-In capture ``clk_axi`` runs at the ``clk`` rate, and the ``s_axi_*`` ports
-keep the 54% of the cycle that 960 ps is of 1777.776 ps, which gives 480 ps.
+In shift ``clk_axi`` runs at the ``clk`` rate, as ``scan_en`` holds the
+register block's gate open. In capture the gate follows ``clk_axi_en`` as in
+functional use, so ``clk_axi`` has the edges 1, 2 and 5 of ``clk`` in func,
+mbist and capture, high for one ``clk`` phase in each of its periods.
 
 Drivers and loads
 -----------------

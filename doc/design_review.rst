@@ -289,3 +289,79 @@ C8.
        M7 every 2.72 um over the partitions.
      - the top's ``ir`` check at 1.7% (1.14% in the release run); the drop
        by layer before and after in the closure run record.
+
+Recovery after release 1.2
+--------------------------
+
+Release 1.2 was signed off with one placed cell in five a hold or delay cell
+and the tree builder's tree on the whole clock at the top. The plan now
+builds a designed trunk and derives the partition's input hold repair per
+interface (plan, Clock tree). A reading of that change gave cases D1 to D4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The delay that aligns the top's registers with the partitions' sits
+       after the tap, so no port path and no path between the levels shares
+       it. Built from other cells than the partition's tree, it drifts
+       between SS and FF, as a chain of delay cells matched at SS ran 111 ps
+       early at FF. An offset of 31 ps at FF fails die hold on every
+       ``phy_rx_data`` and ``txl_data`` bit by 15 to 18 ps, about 8,500 bits,
+       and a 7 ps input margin leaves nothing for it.
+     - high
+     - The aligning chain at each tap uses the clock buffers of the
+       partition's tree. The top's register mean under a tap is aimed
+       within 20 ps at SS and 10 ps at FF of the port-register mean of its
+       two partitions, and checked on the routed die. The partition's input
+       hold margin is 5% of the top's share of the tree at FF plus the
+       offset at FF of the partitions' pins against the top's mean, less the
+       least delay of the top's cell ahead of the pin. The window of 10 ps
+       gave 11 ps; the offset measured on sign-off's parasitics, 30 ps at
+       the west taps, gives 31 ps. The 8 ps repair margin stays until a flat
+       run at FF passes without it.
+     - flat timing's alignment figures at SS and FF in ``make signoff``;
+       flat hold at FF in every mode; ``hold_chains.py`` by interface before
+       and after (run record ``16-clock-trunk``).
+   * - D2
+     - An aim of 600 ps or less for the top's registers accepts a top mean
+       of 600 ps against partition registers near 514 ps, 76 to 114 ps
+       outside the sign-off clocks rule at SS, and at FF about -37 ps on
+       each ``phy_tx_data`` bit and -10 to -25 ps on ``dlv_data`` into the
+       switch, about 8,000 more hold cells.
+     - medium
+     - The top's mean is the partition pin's arrival plus the partition's
+       mean insertion at its port registers, read from its timing view at
+       each corner, within the windows of D1. The depth target is 560 ps or
+       less at SS.
+     - sign-off ``clocks`` at the top; the alignment figures of D1.
+   * - D3
+     - The register block's gate taken as a sink of a tap's leaf tree puts
+       the ``clk_axi`` registers a gate and a tree late (measured 166 ps
+       before), so an event counter to register block read path fails hold
+       at FF by about 73 ps, and every shift hop into the block by as much.
+     - medium
+     - The same clock gate cell heads the gated leaf tree and three free
+       leaf trees of similar sink count and span. The free gates are held
+       open in every mode (enable is the complement of the test enable), and
+       the tree builder builds each leaf tree alone.
+     - flat timing's ``clk`` to ``clk_axi`` group figures and hold at FF in
+       func, capture and shift; sign-off ``equiv`` and ``crossings`` on the
+       gates.
+   * - D4
+     - The estimates were off: 5.0 hold cells a bit, not 5.5; 1,182 cells on
+       other paths, not 830; the 7 ps margin on release 1.2's tree is 12 to
+       15 ps by the same rule; a hold buffer toggling every other cycle draws
+       0.25 to 0.4 uW at TT, so a 525 mW die target holds only at the
+       favourable end.
+     - low
+     - Figures corrected. The targets are 530 mW for the die and 62.0 mW a
+       partition, as goals of the sign-off configurations with the cell
+       areas of 5,400 and 5,650 um2.
+     - the ``power`` and ``goals`` checks at both levels in the release run.

@@ -260,55 +260,51 @@ Clock tree
 ----------
 
 The clock enters at the north centre of the die. The partition's own tree
-puts its registers about 286 ps after its clock pin at SS (254 to 300 ps), so
-the top must reach each partition pin that much ahead of its own registers.
-The tree's own aim is 20 ps between the partition pins, so taken, and the
-top's registers at SS; the limit is the sign-off clocks rule, which keeps the
-registers of every port path within 30 ps or 5% of the period of the mean
-arrival and so takes in the partition's own spread of 14 ps at its port
-registers. The delivery paths close by placement and budget, not by skew.
+puts its port registers 226 ps after its clock pin at SS and 134 ps at FF
+(from its timing view's session at each corner), so the top must reach each
+partition pin that much ahead of its own registers. The top's registers
+under each tap are held within 20 ps at SS and 10 ps at FF of the port
+registers of the tap's two partitions, measured on the routed die by the
+flat timing check; the sign-off clocks rule keeps the registers of every
+port path within 30 ps or 5% of the period of the mean arrival. The delivery
+paths close by placement and budget, not by skew.
 
-The plan's distribution is a balanced trunk along the north channel to one
-tap above each pair's middle, each tap driving its two partition pins and the
-pair's registers, with the tree builder building only the leaves under each
-tap. It was built by script (root at the die's middle, a repeater and a
-branch buffer each way, four taps; BUFx16f) on the floorplan of this plan,
-and judged after the tree at SS:
+The clock is distributed by a designed trunk along the north channel,
+built by ``flow/d2d_top/clock.tcl``, which finds the clock pin, the
+partitions' clock pins and the registers by query. A root buffer at the die's
+middle drives a repeater and a branch buffer each way, and each branch
+drives the taps above its two pairs' middles. Every tap is three stages of
+about 187 um from the root, on M6 at 0.16 um and twice the spacing, with
+BUFx24 cells. Each tap drives its two partitions' clock pins directly and,
+through a chain of clock buffers, the leaf tree of the pair's registers,
+which the tree builder builds alone. The chain's length, and the size of its
+last buffer, bring the mean of the leaf's registers to the partitions' clock
+pin arrival plus their mean insertion at their port registers, read from
+their timing view at each corner, less an allowance for what routing adds
+(20 ps, measured). A chain may have no buffer where the leaf tree itself is
+deep enough.
 
-.. list-table::
-   :header-rows: 1
+The register block, the MBIST sequencer, the event counters and the middle
+row stages lie 175 um east of the nearest tap, the one above pair 1. They
+hang on a tap of their own beside it, on the same branch net, through a
+chain of their own. That chain feeds the register block's clock gate and
+three gates of the same cell held open in every mode (the enable is the
+complement of the test enable), one for each third of the free registers,
+so that the gated and free leaves are built from the same cells with similar
+sink counts. The tree builder built the gated leaf shallower (150 ps against
+180 to 200 ps), so the register block's gate has a chain of its own aimed at
+the free registers' mean. A middle tap at the root, out and back along the
+trunk, was tried first; its registers came 25 to 80 ps off their aim after
+routing, as its path did not share the taps' structure.
 
-   * - tree
-     - register arrival (ps)
-     - farthest port register from the mean
-     - hold after the tree, SS / FF
-   * - taps, the register clock gate as a leaf of a tap
-     - 751 to 946, mean 780
-     - 166 ps (clk_axi's registers a gate and a tree late)
-     - -264 / -152 ps
-   * - taps, the gate driven from the root through 15 delay buffers
-     - 751 to 777, mean 766
-     - 15 ps
-     - -95 / -86 ps; clk_axi 111 ps early at FF
-   * - taps, the gate driven from its branch through 3 delay buffers
-     - 751 to 866, mean 796
-     - 71 ps
-     - -164 / -129 ps
-   * - the tree builder on the whole clock (as built)
-     - 753 to 759, mean 756
-     - 3 ps
-     - -89 / -67 ps
-
-The tree builder balances gated and free branches only within a tree that it
-builds itself, and the register block's clock gate feeds 516 registers that
-must sit with the rest: every branch built apart came out a gate and a tree
-late, or, matched at SS with cells, 111 ps early at FF, where the trunk's
-wires do not speed up with the cells. The layout therefore keeps the tree
-builder's tree on the whole clock, with the partitions' views giving it
-their insertion delay. After routing its registers arrive between 728 and 780
-ps at SS. The top still repairs hold once, at global route, because the
-routed wires move the partitions' clock pins from the estimate at which the
-tree was built.
+Extracted, the trunk's wire did not get faster with width: a stage of 187 um
+took 100 ps at SS at 0.16 um, 115 ps at the default width and 125 ps at
+0.288 um, since the resistance of about 3.4 kohm a stage stayed and only
+the capacitance grew. The taps are therefore about 400 ps from the clock pin
+at SS, and the plan's aim of 560 ps for the top's registers is out of reach
+on this trunk (run record "A designed clock trunk"). The partition's own
+tree was made one level shallower (leaf clusters of up to 40 registers within
+60 um and a BUFx24 root), 30 ps shorter at SS with half the clock buffers.
 
 Test
 ----

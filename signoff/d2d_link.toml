@@ -137,3 +137,12 @@ reason = "the flow swaps in scan flops and stitches the chains after the floorpl
 what = "unread_input"
 names = ["test_mode"]
 reason = "nothing in the partition reads test_mode, because its scan flops switch on scan_en alone. The port stays so that both levels carry the same mode pins"
+
+# power and area after the hold repair was derived per interface
+[[goal]]
+figure = "power_mw"
+max = 62.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5400

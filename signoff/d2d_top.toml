@@ -198,3 +198,12 @@ reason = "the top's eight scan port pairs serve as many chains as the balance ru
 what = "unread_input"
 names = ["scan_in[71]"]
 reason = "the top's eight scan port pairs serve as many chains as the balance rule needs, which is seven (ports 64 to 70); the eighth scan input is not stitched"
+
+# power of the die and area of the top's own cells, with the designed clock trunk
+[[goal]]
+figure = "power_mw"
+max = 530
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5650
