@@ -249,8 +249,9 @@ the script counts the die as the top's placed cells and the partition's times
 the number of copies in the top's DEF. It fails on a limit that is exceeded,
 on a hold cell that lies in only one of the two files, on a pin of unknown
 direction and on a file that it cannot read or parse. A limit that the
-sign-off pending file lists under the level's name, ``hold_chains`` and the
-limit's name is reported as open with that row's reason.
+sign-off pending file lists as ``project:<level>:<limit>`` (``hold_cells``,
+``placed_cells``, ``die_placed_cells``) is reported as open with that row's
+reason.
 
 Tests
 -----

@@ -563,10 +563,10 @@ def measure(args):
     problems = []
     figures = [f"{design} {hold} hold and delay cells", f"{placed} placed cells"]
     if args.max_hold_cells is not None and hold > args.max_hold_cells:
-        problems.append((f"{design}:hold_chains:hold_cells",
+        problems.append((f"project:{design}:hold_cells",
                          f"{design} has {hold} hold and delay cells, over {args.max_hold_cells}"))
     if args.max_placed is not None and placed > args.max_placed:
-        problems.append((f"{design}:hold_chains:placed_cells", f"{design} has {placed} placed cells, over {args.max_placed}"))
+        problems.append((f"project:{design}:placed_cells", f"{design} has {placed} placed cells, over {args.max_placed}"))
 
     if args.partition_def:
         partition, partition_components = read_def(args.partition_def)
@@ -578,7 +578,7 @@ def measure(args):
         print(f"die placed cells {die} = {placed} in {design} + {copies} x {partition_placed} in {partition}")
         figures.append(f"{die} placed cells on the die")
         if args.max_die_placed is not None and die > args.max_die_placed:
-            problems.append((f"{design}:hold_chains:die_placed_cells",
+            problems.append((f"project:{design}:die_placed_cells",
                              f"the die has {die} placed cells, over {args.max_die_placed}"))
     return problems, figures
 

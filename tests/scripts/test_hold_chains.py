@@ -218,16 +218,16 @@ def test_bad_netlist_fails(tmp_path, old, new, message):
 
 def test_listed_limit_is_open(tmp_path):
     pending = tmp_path / "pending"
-    pending.write_text("d2d_link:hold_chains:hold_cells  over the target on this tree\n")
+    pending.write_text("project:d2d_link:hold_cells  over the target on this tree\n")
     result = run_link("--max-hold-cells", "1", "--pending", str(pending))
     assert result.returncode == 0, result.stdout
     assert "OPEN hold_chains: d2d_link has" in result.stdout
-    assert "listed as d2d_link:hold_chains:hold_cells" in result.stdout
+    assert "listed as project:d2d_link:hold_cells" in result.stdout
 
 
 def test_unlisted_limit_still_fails(tmp_path):
     pending = tmp_path / "pending"
-    pending.write_text("d2d_top:hold_chains:hold_cells  another level\n")
+    pending.write_text("project:d2d_top:hold_cells  another level\n")
     result = run_link("--max-hold-cells", "1", "--pending", str(pending))
     assert result.returncode == 1
     assert "FAIL hold_chains: d2d_link has" in result.stdout
