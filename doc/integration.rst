@@ -130,7 +130,7 @@ each link's PHY pins lie at one x offset from the partition's. CI runs it on
 the placed partition (``make ci-pins``), and ``make check-pins`` runs it on
 both levels' tables.
 
-Both levels' tables of release 1.2 pass (``make check-pins``). The top's
+Both levels' tables of release 1.3, as of release 1.2, pass (``make check-pins``). The top's
 straps are drawn where the partitions' pins leave room for them: its M6
 straps at heights of the partitions' own, and its M5 straps every 5.184 um,
 a pitch that divides the partitions' 186.624 um step, with the partition's
@@ -140,12 +140,21 @@ M5 edge pins kept clear of that pattern (plan, Floorplan). Release 1.1 had
 Clocks and resets
 -----------------
 
-``clk`` enters at the north centre. The tree builder's tree reaches each
-partition's clock pin ahead of the top's registers by the partition's own
-insertion delay (about 286 ps at SS, from its timing view): on the closure
-layout the partition pins see the clock at 465 to 483 ps at SS and the top's
-registers at a mean of 746 ps. The plan records the designed trunks that were
-tried and why the tree builder's tree is kept. ``clk_axi_en`` must be driven high in
+``clk`` enters at the north centre and is distributed by the top's trunk: a
+root buffer, a repeater and a branch buffer each way, and a tap above each
+pair's middle, three stages of 187 um from the root on 0.16 um M6 wire.
+Each tap drives its two partitions' clock pins directly; the partitions'
+port registers sit 221 ps after their pin at SS and 132 ps at FF (from the
+partition's timing view of each corner, written beside the view as
+``d2d_link_<corner>.insertion``), and the top's registers under each tap
+are aimed at the pins' arrival plus that insertion. On the routed trunk the
+taps see the clock at about 370 ps at SS and 205 ps at FF, the partition
+pins at about 390 to 400 ps and 230 to 240 ps, and the top's registers at a
+mean of about 640 ps at SS (run record "A designed clock trunk" for the
+release figures). The register block's ``clk_axi`` comes from its clock gate
+behind the middle tap, as do three gates of the same cell that stay open in
+every mode for the registers beside it. ``clk_axi`` has the edges 1, 2 and 5
+of ``clk``: it is high for one ``clk`` phase in each of its periods. ``clk_axi_en`` must be driven high in
 every second ``clk`` cycle by the die's clock controller, in phase with the
 AXI master's clock. ``rst_n`` must be held low for 16 ``clk`` cycles and
 ``axi_rst_n`` for 4 ``clk_axi`` cycles. The PHY must hold ``phy_link_up`` low
@@ -242,14 +251,16 @@ are derived from them in the budgets document. The phy pins' budget of 393
 ps counts the strip buffer and its wire (27 to 32 ps at SS), 30 ps of clock
 alignment and 23 ps of OCV on the top's share of the tree; the other
 partition budgets stand 23 ps looser than that sum, and the top's timing
-holds them.
+holds them. The partition repairs the hold of its inputs behind a top
+buffer as if they came 31 ps early, and those behind a top register as
+they are (budgets document, "Hold at the partition's inputs").
 
 VDD and VSS are pins on the M9 straps, 1.6 um wide every 25 um for each
 supply, over the whole die. The grid assumes that every strap is fed along
 its length, as by bumps on it at the bump pitch: the static drop analysis
 feeds the straps whole. M8 runs 2.0 um straps every 6.25 um, and M7 straps
 every 2.72 um over the partitions reach their M6 supply pins. A partition
-draws about 65 mW on the bench's workload at TT.
+draws about 61 mW on the bench's workload at TT (63.6 mW in release 1.2).
 
 Estimates
 ---------
@@ -274,8 +285,8 @@ Pending items
 -------------
 
 The items below are open, each with its figure from the release run of
-fb2131e (release 1.2). The sign-off file ``signoff/pending`` is empty, and
-both levels pass under ``--release``.
+d2972d6 (release 1.3). The rows of ``signoff/pending`` hold the same
+figures; neither level passes under ``--release``.
 
 .. list-table::
    :header-rows: 1
@@ -283,15 +294,20 @@ both levels pass under ``--release``.
    * - item
      - figure
      - cause
-   * - setup at the top
-     - +2.5 ps at SS, inbound row pipeline from pair 3 to the middle
-     - 105 ps of the tree's skew against a 559 um path
-   * - hold at the top
-     - +0.7 ps at FF, switch register to a ``fab*_data`` port
-     - outputs held against the top's mean arrival through a deep tree
-   * - hold cells at the top
-     - 11,684 hold and delay cells (10,689 in release 1.1, 16,092 in 1.0)
-     - the tree builder's tree, about 800 ps deep at SS, and its OCV
+   * - partition cell area
+     - 5,415.9 um2 against the goal of 5,400 um2
+     - inputs behind a top buffer repaired 31 ps early for the measured
+       offset of the west taps at FF
+   * - partition setup
+     - +4.1 ps at SS against the target of +28 ps
+     - delay cells of that repair on the transmit layer's paths
+   * - top cell area and hold cells
+     - 6,026.6 um2 against 5,650; 13,233 hold and delay cells against 8,000
+     - fab ports held against the top's mean through a trunk of about 370 ps
+       to the taps at SS, and 4,246 cells from the ECO at FF
+   * - top's register mean
+     - 639 ps at SS against 560 ps
+     - a 187 um trunk stage takes 100 ps at SS on any width of M6
    * - partition budgets
      - all but the phy's 23 ps looser than derived
-     - a flow on the derived budgets broke the slew limit at 26 top pins
+     - not derived again on the trunk

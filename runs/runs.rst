@@ -242,3 +242,30 @@ paths, causes and fixes.
      - 0
      - 0
      - 5,849 um2
+   * - 16
+     - d2d_top
+     - trunk with an 11 ps partition input margin, ECO on sign-off's parasitics
+     - -24.4 ps (flow)
+     - -484.2 ps
+     - +12.3 ps (flow)
+     -
+     - 0
+     - 6,521 um2 (23,007 hold and delay cells)
+   * - 16
+     - d2d_link
+     - release run of d2972d6, plain, SIGNOFF OPEN (goals)
+     - +4.1 ps
+     - 0
+     - +9.0 ps
+     - 1 track at global route
+     - 0
+     - 5,416 um2
+   * - 16
+     - d2d_top
+     - release run of d2972d6 under --record, SIGNOFF FAIL (slack, electrical)
+     - -12.8 ps
+     - -444.2 ps
+     - +5.3 ps
+     - 1 track at global route
+     - 0
+     - 6,027 um2 (13,233 hold and delay cells)

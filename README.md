@@ -9,7 +9,7 @@ retry buffer in four `fakeram_256x128` macros. The top (`d2d_top`) pairs
 neighbouring links in a delivery switch with two 512-bit fabric ports per
 pair, and holds the AXI4-Lite register block, the event counters and the
 March C- MBIST sequencer. The design is 237,000 cells as synthesized and
-374,000 as placed (with port, strip, clock, hold and repair buffers), and 32
+345,000 as placed (with port, strip, clock, hold and repair buffers), and 32
 macros.
 
 <img src="runs/img/d2d_link_final.png" width="420" alt="routed d2d_link partition">
@@ -25,81 +25,123 @@ top's logic in the 11.88 um north channel and the 10.368 um side channels,
 each pair's switch over its even link, and the phy port buffers in the 4.86
 um strip along the south edge.
 
+<img src="runs/img/d2d_top_clock.png" width="100%" alt="clock nets of d2d_top">
+
+The top's clock nets alone: the trunk along the north channel from the root
+at the die's middle to a tap above each pair's middle, the taps' nets to the
+partitions' clock pins, and the leaf trees.
+
 ## Targets and results
 
-Figures come from release 1.2: `make -j2 signoff NUM_THREADS=8
-SIGNOFF_JOBS_TOP=12 SIGNOFF_FLAGS_LINK=--release SIGNOFF_FLAGS_TOP=--release`
-run once from a clean checkout of commit fb2131e, recorded in "Pin alignment
-and release 1.2" in `runs/`, which the table names as "release run". Later
-commits change only records and documents. The documents are in `doc/`.
+Figures come from release 1.3: `make -j2 signoff NUM_THREADS=8
+SIGNOFF_JOBS_TOP=12 SIGNOFF_FLAGS_TOP=--record` run once from a clean
+checkout of commit d2972d6, recorded in "A designed clock trunk" in `runs/`,
+which the table names as "release run"; release 1.2 (fb2131e, "Pin
+alignment and release 1.2") stands beside it where a figure moved. Later
+commits change only records, documents and one picture script that no stage
+reads. The documents are in `doc/`.
 
-**Both levels are signed off from a clean rebuild under the release bars: SIGNOFF PASS at the partition and at the top.** In the release run the partition `d2d_link` gave
-`SIGNOFF PASS d2d_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and the top `d2d_top` gave
-`SIGNOFF PASS d2d_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults`, both under `--release`, with their record checks against the rows in `runs/signoff.csv`. The
-project's checks that `make signoff` runs after the verdicts: scan shift passes at both levels (8 chains of 834-835 flops a partition, 71 chains over the die, every bit as the map predicts); reset from X passes at both levels; netlist MBIST takes 5,130 cycles and flags the fault injected into link 5 macro 2, named FAIL_MACRO 22 by the map; the measures and the top's grid check pass (SLVT 6.6% and 12.8%, channels 10.368/8.64/11.88/4.86 um); flat timing passes in all four modes (setup +2.5 ps at SS, hold +0.7 ps at FF and +25.4 ps at SS); `make signoff: exit 0` after 2 h 42 min.
+**Release 1.3 is not signed off.** The partition gave
+`SIGNOFF OPEN d2d_link (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults`,
+its cell area of 5,415.9 um2 being over the 5,400 um2 goal and listed in
+`signoff/pending`. The top failed slack (setup -12.8 ps at SS, `txl1_first`
+into `u_link1`, 112 endpoints) and electrical (2 pins at 0.342 ns against
+the 0.32 ns slew limit), and its shift-mode timing audit had not finished
+at landing, so its sdc, constrained, exceptions, clocks, goals and record
+checks and its last line are not reported. Release 1.2 remains the last
+release signed off at both levels.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput, fabric (8 links) | at least 576 GB/s | 576.00 GB/s | bench `test=workload` |
-| throughput, PHY transmit | at least 576 GB/s | 576.00 GB/s | bench `test=workload` |
-| first half to fabric | at most 8 cycles | 5 cycles | bench `test=workload` |
-| NAK to first replayed beat | at most 10 cycles | 8 cycles | bench `test=errors` |
-| MBIST on all 32 macros, RTL | at most 20,000 cycles | 5,130, injected fault flagged | bench `test=mbist`, `test=mbist_fault` |
-| MBIST on all 32 macros, routed netlists | at most 20,000 cycles | 5,130 cycles; the fault injected into link 5 macro 2 flagged, named FAIL_MACRO 22 by the map | release run |
-| partition setup at SS, all modes | 0 ps | +28.3 ps | release run |
-| partition hold at FF | 0 ps | +9.5 ps | release run |
-| partition IR drop | at most 0.8% (share of 2.5%) | 0.66%, estimate with 4 mW a macro | release run |
-| partition power | | 63.6 mW on the workload at TT | release run |
-| top setup at SS, all modes | 0 ps | +2.5 ps (the inbound row pipeline from pair 3 to the middle) | release run |
-| top hold, every mode and corner | 0 ps | +0.7 ps (FF, a switch register to a `fab*_data` port) | release run |
-| top IR drop | at most 1.7% (share of 2.5%) | 1.13% (partitions at 63.6 mW) | release run |
-| top DRC | no marker | 0 markers in the rules that stock blocks keep (480 of 2,400 windows drawn) | release run |
-| flat timing, both levels, four modes | 0 ps | setup +2.5 ps at SS in func, mbist and capture; hold +0.7 ps FF and +25.4 ps SS in all four modes, shift included | release run |
-| macro paths at SS (address, write, read) | 0 ps | setup +560.5 ps into the address pins, +528.2 ps into enable and write data, +592.1 ps out of read data; hold at FF +20.7, +14.6 and +149.5 ps | release run (flat timing) |
-| pin order | the floorplan's sides and heights | both levels pass `make check-pins`; every link's PHY ports at one offset | release run (views) |
-| die outline | at most 226,400 um2 | 1,499.904 x 150.66 um, 225,976 um2 | release run |
-| partition outline | at most 23,605 um2 | 176.256 x 133.92 um, 23,604 um2 | release run |
-| cells, die | about 245,000 | 237,400 synthesized (8 x 27,120 + 20,440); 374,447 placed (8 x 40,285 + 52,167) | release run |
-| partition utilization | 46% at placement | 50.2% final | release run |
-| top channels | at most 12 um | 10.368 um between partitions, 8.64 um margins, 11.88 um north, 4.86 um strip | release run |
-| SLVT share | at most 28% per level | partition 6.6%, top 12.8% | release run (measure) |
-| scan chains | at most 1,200 flops, within 10% | 8 x 834-835 flops a partition (64 in all) and 7 x 886-887 at the top; shift passes at both levels | release run |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | partition 100%, 99.2%, 100% and 100% of mutants; top 100%, 98.7%, 100% and 100% | release run |
+The project's checks were run on the release layouts with `make signoff`'s
+commands while the top's audit ran: scan shift passes at both levels (8
+chains a partition, 71 over the die); reset from X passes at both levels;
+netlist MBIST takes 5,130 cycles and flags the fault injected into link 5
+macro 2 (FAIL_MACRO 22); the measures and the top's grid check pass (SLVT
+7.4% and 21.0%); the hold-cell check reports its three misses as open; flat
+timing fails on setup at SS (-22.9 ps), on the alignment of the taps and on
+the free group beside the register block's gate, which it cannot find in
+this arrangement.
+
+| target | limit | release 1.2 | release 1.3 | run |
+|---|---|---|---|---|
+| throughput, fabric (8 links) | at least 576 GB/s | 576.00 GB/s | 576.00 GB/s | bench `test=workload` |
+| throughput, PHY transmit | at least 576 GB/s | 576.00 GB/s | 576.00 GB/s | bench `test=workload` |
+| first half to fabric | at most 8 cycles | 5 cycles | 5 cycles | bench `test=workload` |
+| NAK to first replayed beat | at most 10 cycles | 8 cycles | 8 cycles | bench `test=errors` |
+| MBIST on all 32 macros, RTL | at most 20,000 cycles | 5,130 | 5,130, injected fault flagged | bench `test=mbist`, `test=mbist_fault` |
+| MBIST on all 32 macros, routed netlists | at most 20,000 cycles | 5,130, FAIL_MACRO 22 | 5,130 cycles; the fault injected into link 5 macro 2 flagged as FAIL_MACRO 22 | release run |
+| partition setup at SS, all modes | 0 ps; target +28 ps | +28.3 ps | +4.1 ps (target missed, pending) | release run |
+| partition hold at FF | 0 ps | +9.5 ps | +9.0 ps | release run |
+| partition IR drop | at most 0.8% | 0.66% | 0.53% | release run |
+| partition power on the workload at TT | goal 62.0 mW | 63.6 mW | 61.3 mW | release run |
+| partition cell area | goal 5,400 um2 | 5,788.2 um2 | 5,415.9 um2 (goal missed, pending) | release run |
+| partition hold and delay cells | target 3,000 | 7,781 of 40,285 placed | 4,085 of 36,434 placed (target missed, pending) | release run, `hold_chains.py` |
+| top setup at SS, all modes | 0 ps; target +10 ps | +2.5 ps | -12.8 ps (`txl1_first` into `u_link1`, 112 endpoints; fails) | release run |
+| top hold, every mode and corner | 0 ps | +0.7 ps | +5.3 ps (FF) | release run |
+| top IR drop | at most 1.7% | 1.13% | passes (figure not reported at landing) | release run |
+| die power on the workload at TT | goal 530 mW | 543.9 mW | about 528 mW (the top's own 37.7 mW from the power check's instance table and 8 x 61.27 mW; the goal check had not reported) | release run |
+| top cell area | goal 5,650 um2 | 5,849.2 um2 | 6,026.6 um2 (flow's count; goal missed, pending) | release run |
+| top hold and delay cells | target 8,000 | 11,684 of 52,167 placed | 13,233 of 53,741 placed (target missed, pending) | release run, `hold_chains.py` |
+| placed cells, die | target 335,000 | 374,447 | 345,213 (target missed, pending) | release run, `hold_chains.py` |
+| top's registers, mean arrival at SS | target 560 ps | 764 ps | 639 ps (target missed, pending) | release run (flow's extraction) |
+| top's registers against the partitions' port registers, per tap | 20 ps at SS, 10 ps at FF | | every pair early of its partitions, by 6 to 32 ps at SS and 14 to 26 ps at FF (fails) | release run (flat timing) |
+| top DRC | no marker | 0 markers | 0 markers in the judged rules (480 of 2,400 windows drawn) | release run |
+| flat timing, both levels, four modes | 0 ps | setup +2.5 ps SS, hold +0.7 ps FF | setup -22.9 ps at SS in func, mbist and capture (fails); hold +5.3 ps FF and +25.9 ps SS in all four modes | release run |
+| die outline | at most 226,400 um2 | 225,976 um2 | 225,976 um2 | release run |
+| partition outline | at most 23,605 um2 | 23,604 um2 | 23,604 um2 | release run |
+| cells, die, synthesized | about 245,000 | 237,400 | 237,400 | release run |
+| SLVT share | at most 28% per level | 6.6%, 12.8% | partition 7.4%, top 21.0% | release run (measure) |
+| scan chains | at most 1,200 flops, within 10% | 8 x 834-835, 7 x 886-887 | 8 chains a partition and 71 over the die, 834 to 887 flops each; shift passes at both levels | release run |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | partition 100%, 99.2%, 100%, 100%; top 100%, 98.7%, 100%, 100% | partition 100%, 99.2%, 100%, 100%; top 100% and 98.7% (the same 3 branches as in 1.2), mutants check passed | release run |
 
 ## Closed and open
 
 Closed: the interface specification, the plan, the design review with cases
-C1 to C8, both protocol models, the reference model, the RTL (frozen at
-d90f9f9, changed after the freeze at the partition's inputs, in the march
-and in the retry controller's boundary choice, each with its reason and,
-for the last, a proof of equality with the frozen controller), the
-top-level bench (18 runs), constraints for four modes at both levels, both
-levels signed off under `--release` from a clean rebuild, the top on the
-partitions' 1.728 um grid with the south strip of phy port buffers, the grid
-above M7, the top's DRC, the timing audit at the top, flat timing in every
-mode with the macro paths, the hand-off views, the pin order with every
-top pin on its partition pin, the scan and MBIST maps (`make views`, built
-from the release layouts), and the record rows of both levels.
+C1 to C8 and D1 to D4, both protocol models, the reference model, the RTL
+(frozen at d90f9f9, changed after the freeze at the partition's inputs, in
+the march and in the retry controller's boundary choice, each with its
+reason), the top-level bench (18 runs, locked), constraints for four modes
+at both levels (``clk_axi`` with the edges 1, 2 and 5 of ``clk``), release
+1.2 signed off at both levels under `--release`, the designed clock trunk
+at the top, built by query with a tap above each pair and aligned chains,
+the partition's four-level tree, its hold repair with the kit's delay cells
+and its input margin per interface, the hold and delay cells counted by
+interface in `make signoff`, and the clock alignment of both levels in flat
+timing.
 
-Open, each with its figure:
+Open, each with its figure from the release run:
 
-- the top's setup margin is +2.5 ps at SS, on the inbound row pipeline
-  from pair 3 to the middle, where 105 ps of the tree's skew falls against
-  a 559 um path (run record "Pin alignment and release 1.2");
-- the top's clock tree is the tree builder's, about 800 ps deep at SS; the
-  partitions' registers sit early of the top's mean by the tree's OCV, which
-  hold cells on the partition outputs (11,684 hold and delay cells at the
-  top, 10,689 in release 1.1) and setup on its inputs pay for; three
-  designed trunks were judged and none kept (plan, Clock tree);
-- top hold at FF is +0.7 ps, on a switch register to a `fab*_data` port;
+- the targets of the recovery that three trunk layouts missed, listed in
+  `signoff/pending`: the partition's cell area (5,415.9 um2 against 5,400),
+  hold and delay cells (4,085 against 3,000) and setup (+4.1 ps against
+  +28); the top's cell area, hold and delay cells (13,233 against 8,000),
+  the die's placed cells (345,213 against 335,000) and the top's register
+  mean (639 ps against 560 ps at SS). The trunk reaches the taps at about
+  370 ps at SS, as a stage of 187 um takes 100 ps on any width of M6 in the
+  extraction, and the partitions' inputs are repaired 31 ps early, since on
+  sign-off's parasitics the west taps reach their partitions up to 30 ps
+  late against the top's mean at FF (run record "A designed clock trunk");
+- the top's ECO on sign-off's parasitics added 4,246 hold cells for 47
+  endpoints that missed hold at FF;
+- the register block's neighbours hang on a tap of their own, and their
+  offset against the partitions is reported, not judged;
 - partition budgets other than the phy's stand 23 ps looser than their
-  derivation; a flow on the derived figures improved the top's timing but
-  broke the slew limit at 26 pins (budgets document, run record);
+  derivation; they were not derived again on the trunk, and the cause of the
+  26 pins over the slew limit in the earlier attempt was not looked for on a
+  layout;
+- the 8 ps hold repair margin of the partition stays, as no flat run at FF
+  without it was made;
 - whether the ACK sweep of the bench's `errors` run alone would catch the
   retry controller copy whose choice for a starting flit ignores the flit
   start is not known; the NAK sweep catches it (test plan).
 
 ## Releases
+
+Release 1.3 is commit d2972d6. Its `make -j2 signoff` from a clean checkout
+(started 16:37) gave SIGNOFF OPEN at the partition and SIGNOFF FAIL (slack, electrical) at the
+top; it is not signed off, and the open items are those above. It adds to
+1.2 the designed clock trunk, the partition's shallower tree and input hold
+per interface, the clock alignment and hold-cell checks, and the power and
+area goals.
 
 Release 1.2 is commit fb2131e (tag `release-1.2`). Its `make -j2 signoff`
 from a clean checkout (started 04:40, 2 h 42 min) gave SIGNOFF PASS at both
