@@ -157,20 +157,22 @@ Release 1.3
 ``make -j2 signoff NUM_THREADS=8 SIGNOFF_JOBS_TOP=12 SIGNOFF_FLAGS_TOP=--record``
 ran once from a clean checkout of d2972d6, started 16:37. The partition's
 run was plain, against the row renewed from the same layout; the top's
-was to renew its row. CI (``.ci/run`` with an empty HOME) on a fresh clone of
+ran under ``--record``, which wrote its 17 figures into the clone's
+``runs/signoff.csv``; as that run failed, the repository keeps release
+1.2's row for the top. CI (``.ci/run`` with an empty HOME) on a fresh clone of
 the same commit gave 14 passed, 0 failed.
 
 .. code-block:: text
 
    SIGNOFF OPEN d2d_link (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
          fail cell_area_um2: 5415.9 (at most 5400) [open: ...]
-   d2d_top, checks reported before landing (the shift-mode timing audit was still running):
+   SIGNOFF FAIL d2d_top (not signed off): 25 passed; failed: slack, electrical; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
    FAIL  slack        69 of 72 items passed
          fail setup/func/SS: -0.0128 ns (at least 0), txl1_first to u_link1/txl_first; 112 of 23318 endpoints miss
    FAIL  electrical   17 of 25 items passed
          fail slew/func/SS: 2 pins over; worst _36162_/B1 0.3418 ns (at most 0.32)
-   PASS  lock, size, structure, design, equiv, bench, rtl, crossings, coverage, gatesim, placement,
-         power, parasitics, corners, grid, lvs, mutants, drc, macros, ir, routing
+   OPEN  goals        7 of 8 items passed: cell_area_um2 6026.6 (at most 5650), power_mw 527.87 (at most 530)
+   PASS  clocks 32 of 32, sdc 38 of 38, constrained, exceptions; ir 1.093 % VDD, 0.829 % VSS
 
 Flat timing in func on the release layouts (sign-off's parasitics), ps:
 
@@ -246,5 +248,5 @@ at its worst pin (``u_link4/clk`` low); ``clk_axi``'s high phase of 444 ps
 meets every register's limit. ``make views`` was rebuilt from the release
 layouts (2 min 18 s) and ``make check-pins`` passes.
 
-The die power is about 528 mW: the top's own 37.7 mW in the power check's
-instance table and eight partitions at 61.27 mW (543.9 mW in release 1.2).
+The die power is 527.9 mW, within the 530 mW goal (543.9 mW in release
+1.2), and the top's drop 1.09% on VDD and 0.83% on VSS.

@@ -44,11 +44,11 @@ reads. The documents are in `doc/`.
 **Release 1.3 is not signed off.** The partition gave
 `SIGNOFF OPEN d2d_link (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults`,
 its cell area of 5,415.9 um2 being over the 5,400 um2 goal and listed in
-`signoff/pending`. The top failed slack (setup -12.8 ps at SS, `txl1_first`
-into `u_link1`, 112 endpoints) and electrical (2 pins at 0.342 ns against
-the 0.32 ns slew limit), and its shift-mode timing audit had not finished
-at landing, so its sdc, constrained, exceptions, clocks, goals and record
-checks and its last line are not reported. Release 1.2 remains the last
+`signoff/pending`. The top gave
+`SIGNOFF FAIL d2d_top (not signed off): 25 passed; failed: slack, electrical; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record`:
+setup -12.8 ps at SS (`txl1_first` into `u_link1`, 112 endpoints) and 2 pins
+at 0.342 ns against the 0.32 ns slew limit; clocks, sdc, constrained and
+exceptions pass, and the power goal is met. Release 1.2 remains the last
 release signed off at both levels.
 
 The project's checks were run on the release layouts with `make signoff`'s
@@ -77,9 +77,9 @@ this arrangement.
 | partition hold and delay cells | target 3,000 | 7,781 of 40,285 placed | 4,085 of 36,434 placed (target missed, pending) | release run, `hold_chains.py` |
 | top setup at SS, all modes | 0 ps; target +10 ps | +2.5 ps | -12.8 ps (`txl1_first` into `u_link1`, 112 endpoints; fails) | release run |
 | top hold, every mode and corner | 0 ps | +0.7 ps | +5.3 ps (FF) | release run |
-| top IR drop | at most 1.7% | 1.13% | passes (figure not reported at landing) | release run |
-| die power on the workload at TT | goal 530 mW | 543.9 mW | about 528 mW (the top's own 37.7 mW from the power check's instance table and 8 x 61.27 mW; the goal check had not reported) | release run |
-| top cell area | goal 5,650 um2 | 5,849.2 um2 | 6,026.6 um2 (flow's count; goal missed, pending) | release run |
+| top IR drop | at most 1.7% | 1.13% | 1.09% VDD, 0.83% VSS | release run |
+| die power on the workload at TT | goal 530 mW | 543.9 mW | 527.9 mW (goal met) | release run |
+| top cell area | goal 5,650 um2 | 5,849.2 um2 | 6,026.6 um2 (goal missed, pending) | release run |
 | top hold and delay cells | target 8,000 | 11,684 of 52,167 placed | 13,233 of 53,741 placed (target missed, pending) | release run, `hold_chains.py` |
 | placed cells, die | target 335,000 | 374,447 | 345,213 (target missed, pending) | release run, `hold_chains.py` |
 | top's registers, mean arrival at SS | target 560 ps | 764 ps | 639 ps (target missed, pending) | release run (flow's extraction) |
@@ -138,7 +138,7 @@ Open, each with its figure from the release run:
 
 Release 1.3 is commit d2972d6. Its `make -j2 signoff` from a clean checkout
 (started 16:37) gave SIGNOFF OPEN at the partition and SIGNOFF FAIL (slack, electrical) at the
-top; it is not signed off, and the open items are those above. It adds to
+top (3 h 20 min to the top's verdict); it is not signed off, and the open items are those above. It adds to
 1.2 the designed clock trunk, the partition's shallower tree and input hold
 per interface, the clock alignment and hold-cell checks, and the power and
 area goals.
