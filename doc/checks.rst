@@ -230,8 +230,12 @@ the two mean late arrivals is the pair's alignment. The middle group, the
 registers around the register block's clock gate, is judged against the
 partitions of its tap when it hangs on a pair's tap; hung on a tap of its
 own, its offset against all pairs is reported and not judged. The session also gives the mean arrival of the gated (``clk_axi``) and
-free registers beside that gate and the worst hold between ``clk`` and
-``clk_axi``. Func is judged, within 20 ps at SS and 10 ps at FF; the other
+free registers beside that gate, their difference, and the worst hold
+between ``clk`` and ``clk_axi``. Where the gate hangs on a chain of clock
+buffers of its own, the free group is taken at the first net ahead of the
+chain that feeds other clock sinks, and a die where that net feeds nothing
+else fails. The difference of the two means is reported, not judged; hold
+between the two clocks is judged with the rest. Func is judged, within 20 ps at SS and 10 ps at FF; the other
 modes' figures are printed. With ``--require-taps``, as ``make signoff``
 runs it, a die without pair taps or without the gated clock fails.
 

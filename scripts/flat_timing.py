@@ -151,6 +151,9 @@ def judge_alignment(mode, corner, results, log, args):
         if args.require_taps:
             problems.append(f"{where}: no clock is generated at a clock gate")
         return figures, problems
+    # the clock buffers between the gate and the net it shares with the free group
+    chain = read.number("axi_chain")
+    figures[f"flat_axi_chain_stages_{suffix}"] = None if chain is None else int(chain)
     axi_count, axi_mean = read.group("axi", f"the register group behind {gate}")
     free_count, free_mean = read.group("free", f"the free register group beside {gate}")
     figures[f"flat_axi_registers_{suffix}"] = axi_count

@@ -245,6 +245,49 @@ proc clock_fanout {driver} {
   return $found
 }
 
+# The single clock input of a buffer or inverter, or "" for any other cell.
+proc chain_input {pin} {
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  set cell [$pin instance]
+  if {[get_property $cell is_clock_gate] || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+    return ""
+  }
+  set inputs [lsort -unique [lmap arc [edges_of $pin in combinational] {$arc from_pin}]]
+  if {[llength $inputs] != 1} {
+    return ""
+  }
+  return [lindex $inputs 0]
+}
+
+# From the driver of a clock gate's input back through the buffers and
+# inverters that drive nothing but the next stage, to the first driver whose
+# net has another load. Returns that driver and the chain's cells, nearest the
+# junction first.
+proc axi_junction {feed} {
+  set chain {}
+  set pin $feed
+  set seen [dict create]
+  while {![dict exists $seen $pin]} {
+    dict set seen $pin 1
+    if {[llength [edges_of $pin out wire]] != 1} {
+      break
+    }
+    set input [chain_input $pin]
+    if {$input eq ""} {
+      break
+    }
+    set wires [edges_of $input in wire]
+    if {[llength $wires] != 1} {
+      break
+    }
+    set chain [linsert $chain 0 [$pin instance]]
+    set pin [[lindex $wires 0] from_pin]
+  }
+  return [list $pin $chain]
+}
+
 proc report_group {key pins} {
   set times {}
   foreach pin $pins {
@@ -424,8 +467,23 @@ if {[llength $pairs] == 0 || [llength $generated] == 0} {
   set feed [[lindex $feeds 0] from_pin]
   puts "RESULT axi_gate [get_full_name $gate]"
 
+  # The gate may hang on a chain of clock buffers or inverters of its own,
+  # each driving only the next. The chain is traced back to the first net
+  # that feeds anything else, the junction, and the registers in the
+  # junction's clock fanout that are not behind the gate (those behind the
+  # free-running gates among them) are the free group. Without a chain the
+  # junction is the gate's own clock net.
+  set junction [axi_junction $feed]
+  set chain [lindex $junction 1]
+  set junction [lindex $junction 0]
+  puts "RESULT axi_chain [llength $chain]"
+  puts "RESULT axi_junction [get_full_name $junction]"
+  if {[llength $chain] > 0} {
+    puts "FLAT NOTE [get_full_name $gate] is fed through [llength $chain] clock stages ([join [lmap cell $chain {get_full_name $cell}] {, }]) from [get_full_name $junction]"
+  }
+
   set gated [clock_fanout $output]
-  set middle [clock_fanout $feed]
+  set middle [clock_fanout $junction]
   set behind [dict create]
   foreach pin $gated {
     dict set behind $pin 1
@@ -437,7 +495,7 @@ if {[llength $pairs] == 0 || [llength $generated] == 0} {
 
   # Trace the gate's clock back to its tap. A middle group fed from the
   # root, ahead of every tap, is judged against all pairs.
-  set pin $feed
+  set pin $junction
   while {![dict exists $tap_pairs $pin] && ![get_property $pin is_port]} {
     set inputs {}
     if {[is_clock_cell [$pin instance]]} {

@@ -1,3 +1,4 @@
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -107,6 +108,44 @@ def test_aligned_taps_pass(tmp_path):
         assert f"FIGURE flat_middle_registers_func_{corner} 2" in result.stdout
         assert f"FIGURE flat_free_registers_func_{corner} 1" in result.stdout
         assert f"FIGURE flat_hold_axi_to_clk_ps_func_{corner} none" not in result.stdout
+        # the gate sits on the free gate's own net
+        assert f"FIGURE flat_axi_chain_stages_func_{corner} 0" in result.stdout
+
+
+def test_gate_behind_its_own_chain_finds_free_group(tmp_path):
+    # As in the top's layout: the middle net drives the free-running gate, a
+    # free register and a chain of its own (a pair of inverters) that ends on
+    # the register block's gate.
+    result = run_taps(tmp_path, "axi_chain", "--propagated-clocks", "--require-taps")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "u_gate is fed through 2 clock stages (align_axi_1, align_axi_2) from middle1/Y" in result.stdout
+    for corner in ("slow", "fast"):
+        assert f"FIGURE flat_axi_chain_stages_func_{corner} 2" in result.stdout
+        assert f"FIGURE flat_axi_registers_func_{corner} 1" in result.stdout
+        # one register behind the free-running gate, one on the middle net itself
+        assert f"FIGURE flat_free_registers_func_{corner} 2" in result.stdout
+        assert f"FIGURE flat_middle_registers_func_{corner} 3" in result.stdout
+        assert f"FIGURE flat_middle_pair_func_{corner} 0" in result.stdout
+        assert f"FIGURE flat_pair0_leaf_registers_func_{corner} 2" in result.stdout
+        for name in ("axi_mean_ps", "free_mean_ps", "axi_minus_free_ps", "hold_clk_to_axi_ps", "hold_axi_to_clk_ps"):
+            figure = re.search(rf"^FIGURE flat_{name}_func_{corner} (\S+)$", result.stdout, re.M)
+            assert figure and figure.group(1) != "none", name
+        gated = float(re.search(rf"^FIGURE flat_axi_mean_ps_func_{corner} (\S+)$", result.stdout, re.M).group(1))
+        free = float(re.search(rf"^FIGURE flat_free_mean_ps_func_{corner} (\S+)$", result.stdout, re.M).group(1))
+        skew = float(re.search(rf"^FIGURE flat_axi_minus_free_ps_func_{corner} (\S+)$", result.stdout, re.M).group(1))
+        assert abs(skew - (gated - free)) < 0.11
+
+
+def test_chain_from_net_without_free_registers_fails(tmp_path):
+    # The chain hangs on the pair's tap, whose net reaches no register of the
+    # top but through the chain: the free group is empty.
+    result = run_taps(tmp_path, "axi_chain_alone", "--propagated-clocks", "--require-taps")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "u_gate is fed through 2 clock stages (align_axi_1, align_axi_2) from clock_tap/Y" in result.stdout
+    for corner in ("slow", "fast"):
+        assert f"FAIL flat_timing: func {corner}: the free register group beside u_gate is empty" in result.stdout
+        assert f"FIGURE flat_free_registers_func_{corner} 0" in result.stdout
+    assert result.stdout.count("FAIL flat_timing:") == 2
 
 
 def test_late_leaves_fail(tmp_path):
