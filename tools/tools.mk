@@ -6,7 +6,7 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 LAYOUT = $(LAYPNR) -threads $(NUM_THREADS) -no_splash -exit
 EQUIVALENCE = tools/equivalence/run.sh
 
-TOOL_FILES = tools/tools.mk tools/synth.tcl
+TOOL_FILES = tools/tools.mk tools/synth.tcl tools/layout.tcl
 
 tool-versions:
 	@$(GATESYN) --version
