@@ -33,6 +33,7 @@ write_db $::env(STAGE_DIR)/$::env(DESIGN)_routed.odb
 
 # repair on extracted wires
 repair_routed_timing -rounds 2 -hold_margin 3 -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 900}
+mend_routing
 
 foreach strip $strips {
   odb::dbObstruction_destroy $strip

@@ -157,3 +157,16 @@ proc check_grid_via_widths {layer_name} {
     fail "[llength $bad] grid vias on $layer_name are an even multiple of the minimum width across, at [lrange $bad 0 4]"
   }
 }
+
+# Counts pins over a slew, capacitance or fanout limit, from the SDC or the
+# libraries, at every corner, on whatever parasitics the timer holds.
+proc check_design_rules {report_path} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_path
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  if {$slew + $capacitance + $fanout > 0} {
+    fail "pins over a design rule limit: $slew slew, $capacitance capacitance, $fanout fanout, listed in $report_path"
+  }
+  puts "design rules met: no pin over its slew, capacitance or fanout limit"
+}

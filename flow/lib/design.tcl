@@ -1,3 +1,5 @@
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] tools layout.tcl]
+
 proc fail {message} {
   puts stderr "flow error: $message"
   exit 1

@@ -21,8 +21,9 @@ proc cell_places {} {
 # fails. On the top's first layout a
 # round that also ran the design repair and a hold repair at zero margin
 # added 1,088 hold cells on delivery paths that met hold at sign-off, and
-# setup fell from -4 to -38 ps. Nets of new, resized or moved cells lose
-# their wires and are routed again.
+# setup fell from -4 to -38 ps. The design repair now comes after the hold
+# repair, for the nets that hold cells were put on. Nets of new, resized or
+# moved cells lose their wires and are routed again.
 proc eco_round {route_options {edits {}}} {
   set folder $::env(STAGE_DIR)
   report_stage_brief $folder/before.txt
@@ -35,6 +36,13 @@ proc eco_round {route_options {edits {}}} {
   if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin 0 -skip_pin_swap
   }
+
+  # Sign-off's parasitics do not cover the nets of cells added here, and
+  # these are routed only after the repair. The last top run left two of them
+  # at 0.342 ns against 0.32 ns at SS (7 % over), so the repair keeps 10 % of
+  # each slew limit in hand.
+  set slew_margin 10
+  repair_design -slew_margin $slew_margin
   detailed_placement
   set after [cell_places]
 
@@ -61,6 +69,7 @@ proc eco_round {route_options {edits {}}} {
   global_route -end_incremental
   if {[dict size $nets] > 0} {
     detailed_route {*}$route_options -output_drc $folder/route_drc.rpt
+    mend_routing
   }
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
@@ -71,5 +80,16 @@ proc eco_round {route_options {edits {}}} {
     puts $report "$name [dict get $after $name]"
   }
   close $report
+
+  # The limits are counted on the flow's own extraction of the routed layout,
+  # read for both corners in place of sign-off's parasitics, which do not
+  # describe the nets routed here. Where no net was routed again, sign-off's
+  # parasitics stand and are counted.
+  if {[dict size $nets] > 0} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $folder/routed.spef
+    read_spef $folder/routed.spef
+  }
+  check_design_rules $folder/design_rules.rpt
   return [llength $touched]
 }
