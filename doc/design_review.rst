@@ -365,3 +365,75 @@ interface (plan, Clock tree). A reading of that change gave cases D1 to D4.
        partition, as goals of the sign-off configurations with the cell
        areas of 5,400 and 5,650 um2.
      - the ``power`` and ``goals`` checks at both levels in the release run.
+
+Release 1.3 finished
+--------------------
+
+The first release run of the trunk (release 1.3) was not signed off, and a
+reading of its figures against the plan gave cases E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A trunk stage of 187 um kept about 3.4 kohm at every routed width,
+       and the narrowest wire was not the slowest, so the stage was not
+       extracted as drawn. A floor on the register mean drawn from that
+       resistance would rest on a misread wire.
+     - high
+     - The routed widths are read in the layout and each trunk net's
+       resistance and capacitance compared between the flow's extraction and
+       sign-off's before the trunk changes. No floor is set from 3.4 kohm.
+     - the correlation run on the release-1.3 layout (``make
+       d2d_top-correlation``, run record "Clock correlation"): width, R and C
+       per trunk net in both extractions, and the arrivals at SS and FF.
+   * - E2
+     - A register-mean target of 700 ps would already be met by the
+       partitions' port registers alone (688 to 715 ps at SS on sign-off's
+       parasitics), so an aligned top could not go under 705 ps on pair 1,
+       and the floor as first summed came to about 575 ps.
+     - high
+     - The target stays at 560 ps at SS, read on sign-off's parasitics,
+       until E1's cause is known and acted on.
+     - the top register mean per pair at SS on sign-off's parasitics, in
+       the correlation run and the flat check.
+   * - E3
+     - The partition's side of a tap holds 35 to 48 ps of tap net, which
+       speeds up less from SS to FF than the chain's cells. Aiming the
+       chains at SS alone, even with the pin driven as in the die, leaves FF
+       6 to 11 ps early, and pair 3 outside the 10 ps window. Loading the
+       east branch to match the middle tap would slow the east taps instead.
+     - high
+     - Each chain is aimed at SS and FF together, against the partitions'
+       port registers read at the pins' own transition at each corner. The
+       middle group takes a branch of its own from the root.
+     - alignment per tap at SS and FF on sign-off's parasitics (aim 10 and
+       5 ps; the flat check fails outside 20 and 10 ps).
+   * - E4
+     - A designed late skew of the partition's input registers makes their
+       hold worse by as much as the skew (links 0 to 3 read -30.6 ps when
+       their pins came 30 ps late), and an early one costs their SS setup by
+       about 1.7 times its FF gain, on ``txl`` paths that already fail.
+     - high
+     - No skew of port registers. The input margin is derived per interface
+       from both clock paths' derates over the part they do not share.
+     - hold at FF per interface on a flat run, with the reference pin named
+       and the CRPR credit read from a reported path.
+   * - E5
+     - A late skew of the ``fab*`` output registers, about 69% of the top's
+       registers, moves the top's mean and reference pin by about 0.7 of the
+       skew, and every input budget with it. It breaks the alignment per
+       pair, takes hold from the ``dlv_data`` paths that the same registers
+       capture, and is 1.7 times larger at SS than at FF.
+     - medium
+     - Dropped. The cause is the length of the unshared clock path, which a
+       faster trunk, a shallower partition tree and the alignment of E3
+       shorten.
+     - hold and delay cells by interface and pair before and after; the
+       clocks check at every corner.
