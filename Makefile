@@ -187,7 +187,28 @@ $(BUILD)/d2d_link/6_final/d2d_link.lef: $(BUILD)/d2d_link/6_final/d2d_link.gds f
 
 $(BUILD)/d2d_top/2_floorplan/inputs.sum: $(PARTITION_VIEWS)
 $(BUILD)/d2d_top/3_place/inputs.sum: $(PARTITION_VIEWS) $(BUILD)/d2d_link/scan_map.tsv
-$(BUILD)/d2d_top/4_cts/inputs.sum: $(BUILD)/d2d_link/6_final/d2d_link_ss.insertion $(BUILD)/d2d_link/6_final/d2d_link_ff.insertion
+# The same mean against the transition at the clock pin, which the top
+# reads at its tap nets' transition.
+$(BUILD)/d2d_link/6_final/d2d_link_%.insertion_table: $(BUILD)/d2d_link/6_final/views.sum flow/d2d_link/insertion.tcl
+	$(call run_logged,$(d2d_link_CORNER_ENV) CORNERS=$(view_corner_$*) STAGE_INPUT=$(@D)/d2d_link.odb STAGE_DIR=$(@D) TABLE_FILE=$@ $(LAYOUT) flow/d2d_link/insertion.tcl,$(@D)/insertion_$*.log)
+
+INSERTION_TABLES = $(foreach corner,ss ff,$(BUILD)/d2d_link/6_final/d2d_link_$(corner).insertion_table)
+$(BUILD)/d2d_top/4_cts/inputs.sum: $(INSERTION_TABLES) flow/d2d_top/clock_report.tcl
+$(BUILD)/d2d_top/7_eco/inputs.sum: $(INSERTION_TABLES) flow/d2d_top/clock_report.tcl
+
+# The top's clock on the flow's extraction and on sign-off's parasitics of
+# the same layout, side by side; the parasitics must be sign-off's of that
+# stage.
+CORRELATION_STAGE ?= 7_eco
+CORRELATION_PARASITICS ?= $(BUILD)/signoff/d2d_top/parasitics
+d2d_top-correlation:
+	@test -s $(CORRELATION_PARASITICS)/SS.spef && test -s $(CORRELATION_PARASITICS)/FF.spef
+	@mkdir -p $(BUILD)/d2d_top/correlation
+	$(call run_logged,$(d2d_top_CORNER_ENV) STAGE_INPUT=$(BUILD)/d2d_top/$(CORRELATION_STAGE)/d2d_top.odb PARASITICS_DIR=$(CORRELATION_PARASITICS) STAGE_DIR=$(BUILD)/d2d_top/correlation $(LAYOUT) flow/d2d_top/correlation.tcl,$(BUILD)/d2d_top/correlation/correlation.log)
+	python3 scripts/compare_parasitics.py --flow $(BUILD)/d2d_top/correlation --signoff $(CORRELATION_PARASITICS) > $(BUILD)/d2d_top/correlation/summary.txt
+	@cat $(BUILD)/d2d_top/correlation/summary.txt
+
+.PHONY: d2d_top-correlation
 
 # equivalence of the placed, stitched partition with its rtl
 $(BUILD)/d2d_link/eq/inputs.sum: FORCE $(BUILD)/d2d_link/3_place/d2d_link.noscan.v $(BUILD)/d2d_link/1_synth/d2d_link.v $(d2d_link_RTL) $(SLOW_LIBS) $(wildcard tools/equivalence/*)

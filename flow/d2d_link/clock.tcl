@@ -12,12 +12,15 @@ foreach inst [instances_of fakeram_256x128] {
 
 # Register tree. Leaf clusters of up to 40 registers within 60 um and a
 # BUFx24 root take the tree from five levels to four, 30 ps shorter at SS,
-# with half the clock buffers (run record "A designed clock trunk").
+# with half the clock buffers (run record "A designed clock trunk"). The
+# clock buffers are LVT: the port registers then sit 175 ps after an ideal
+# pin at SS, against 221 ps in RVT (run record "Clock correlation"), which
+# shortens the clock path that port paths do not share with the top.
 set buffers {}
 foreach size {4 6f 8 12f 16f} {
-  lappend buffers [[lindex [masters_matching BUFx${size}_ASAP7_75t_R] 0] getName]
+  lappend buffers [[lindex [masters_matching BUFx${size}_ASAP7_75t_L] 0] getName]
 }
-clock_tree_synthesis -buf_list $buffers -root_buf [[lindex [masters_matching BUFx24_ASAP7_75t_R] 0] getName] -max_skew 20 -sink_clustering_size 40 -sink_clustering_max_diameter 60
+clock_tree_synthesis -buf_list $buffers -root_buf [[lindex [masters_matching BUFx24_ASAP7_75t_L] 0] getName] -max_skew 20 -sink_clustering_size 40 -sink_clustering_max_diameter 60
 
 # constraints behind the tree
 set ::clock_tree_built 1
@@ -73,7 +76,7 @@ foreach {west east} [instances_of fakeram_256x128] {
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 4}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 4}]
   }
-  set driver [odb::dbInst_create $block [lindex [masters_matching BUFx12f_ASAP7_75t_R] 0] macro_clock_buffer_$pair]
+  set driver [odb::dbInst_create $block [lindex [masters_matching BUFx12f_ASAP7_75t_L] 0] macro_clock_buffer_$pair]
   $driver setLocation [expr {int($x)}] [expr {int($y)}]
   $driver setPlacementStatus PLACED
   set pair_net [odb::dbNet_create $block macro_clock_$pair]

@@ -10,46 +10,34 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # registers. The register block, the MBIST sequencer, the event counters and
 # the middle row stages hang on one tap through a chain of their own. The
 # tree builder builds only the leaf trees.
-set trunk_master [lindex [masters_matching BUFx24_ASAP7_75t_R] 0]
-set buffer_master [lindex [masters_matching BUFx12f_ASAP7_75t_R] 0]
+# The trunk, chains and leaves use the LVT clock buffers, as the
+# partition's tree does.
+set trunk_master [lindex [masters_matching BUFx24_ASAP7_75t_L] 0]
+set buffer_master [lindex [masters_matching BUFx12f_ASAP7_75t_L] 0]
 set gate_master [lindex [masters_matching ICGx1_ASAP7_75t_R] 0]
 set inverter_master [lindex [masters_matching INVx1_ASAP7_75t_R] 0]
 
-# The trunk runs on M6 at 0.16 um, the layer's second width, and 0.12 um on
-# M4 and M5, at twice the spacing. Extracted, a stage of 187 um took 100 ps
-# at SS at that width, 115 ps at the default width and 125 ps at 0.288 um
-# (run record "A designed clock trunk"): the resistance, about 3.4 kohm a
-# stage, did not follow the width, and only the capacitance grew, 0.27 fF
-# an um at 0.16 um. Repeaters stand at most as far apart as gives the wire
-# 67 ps of its own delay (0.38 r c l^2) at SS, two thirds of a stage, about
-# 190 um, so the taps are three stages from the root.
+# The trunk runs at the layers' default width and twice their spacing.
+# Sign-off's extraction takes a wire's resistance per um from a table of one
+# width a layer, so a wider trunk gains no resistance there and only adds
+# capacitance: at 0.16 um a 187 um stage read 2.6 kohm and 29 fF, and took
+# 120 ps at SS (run record "Clock correlation"). At the default width a
+# stage's far-end transition grows with the square of its length, so
+# repeaters stand at most 100 um apart, four stages from the root to a
+# branch and two from a branch to a tap.
 set trunk_ndr clock_trunk
-create_ndr -name $trunk_ndr -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16} -spacing *2
-set trunk_ohm_per_um 18.0
-set trunk_ff_per_um 0.27
-set wire_delay_ps 67.0
-set segment_um [expr {sqrt($wire_delay_ps * 1000.0 / (0.38 * $trunk_ohm_per_um * $trunk_ff_per_um))}]
+create_ndr -name $trunk_ndr -spacing *2
+set segment_um 100.0
 
 # Chain buffers stand this far either side of their driver, so that each
 # drives about 40 um of wire, as the partition's upper tree levels do; a
 # chain to a far leaf spreads along the way.
 set chain_step_um 20.0
 
-# the partitions' mean clock arrival at their port registers, from the pin
-proc partition_insertion {corner} {
-  set path [file join $::env(BUILD_DIR) d2d_link 6_final d2d_link_$corner.insertion]
-  if {[catch {open $path} file]} {
-    fail "no insertion delay of the partition at $path"
-  }
-  set line [gets $file]
-  close $file
-  if {![regexp {mean (\S+)} $line -> mean]} {
-    fail "cannot read $path"
-  }
-  return $mean
-}
-set insertion_ss [partition_insertion ss]
-set insertion_ff [partition_insertion ff]
+# the partitions' port registers from their pins' arrival and transition
+source [file join $flow_dir clock_report.tcl]
+read_insertion_table ss
+read_insertion_table ff
 
 # clock loads by kind
 set clock_net [[$block findBTerm clk] getNet]
@@ -150,13 +138,11 @@ foreach side {0 1} label {west east} {
 }
 set tap_nets [lmap tap $taps {output_net $tap}]
 
-# The middle group's tap stands beside the tap of the pair west of the
-# middle, on the same branch net, so that it reaches its output with the same
-# cells and wire.
-set middle_pair [expr {$pairs / 2 - 1}]
-set middle_tap_x [expr {[lindex $tap_x $middle_pair] + [dbu 2.0]}]
+# The middle group takes a branch of its own from the root, beside it, so
+# that it loads neither side's trunk; its chain makes up the trunk's delay.
+set middle_tap_x [expr {$root_x + [dbu 4.0]}]
 set middle_tap [place_buffer $trunk_master clock_tap_middle $middle_tap_x $trunk_y]
-[$middle_tap findITerm A] connect [[[lindex $taps $middle_pair] findITerm A] getNet]
+[$middle_tap findITerm A] connect $root_net
 [$middle_tap findITerm Y] connect [new_clock_net clock_tap_middle_out]
 
 # Each tap drives its two partitions' clock pins directly.
@@ -316,7 +302,7 @@ foreach iterm [$axi_leaf getITerms] {
   }
 }
 dict set chains middle [dict create driver $middle_tap leaf $middle_net x0 $middle_tap_x \
-  x1 [lindex [center_of $axi_gate] 0] taps [list $middle_pair]]
+  x1 [lindex [center_of $axi_gate] 0] taps [lsearch -all [lrepeat $pairs x] x]]
 
 # first chain lengths from an estimate of the leaves' own delay, about 120 ps
 set stage_ps 45.0
@@ -376,7 +362,7 @@ proc tap_pins {pair} {
 set routing_allowance_ps 4.0
 
 proc chain_aim {chain} {
-  global chains insertion_ss routing_allowance_ps
+  global chains routing_allowance_ps
   if {$chain eq "axi"} {
     return [mean_register_arrival [chain_registers middle]]
   }
@@ -386,9 +372,10 @@ proc chain_aim {chain} {
   }
   set total 0.0
   foreach iterm $pins {
-    set total [expr {$total + [arrival $iterm]}]
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set total [expr {$total + [lindex [partition_register_arrivals $name] 0]}]
   }
-  return [expr {$total / [llength $pins] + $insertion_ss - $routing_allowance_ps}]
+  return [expr {$total / [llength $pins] - $routing_allowance_ps}]
 }
 
 report_clock_trunk $::env(STAGE_DIR)/trunk_estimate.txt
@@ -405,7 +392,7 @@ estimate_parasitics -placement
 # 60 um), so that they are as shallow as its own tree.
 set buffers {}
 foreach size {4 6f 8 12f 16f} {
-  lappend buffers [[lindex [masters_matching BUFx${size}_ASAP7_75t_R] 0] getName]
+  lappend buffers [[lindex [masters_matching BUFx${size}_ASAP7_75t_L] 0] getName]
 }
 set leaf_names [lmap net [concat $leaf_nets $free_leaves [list $axi_leaf]] {$net getName}]
 clock_tree_synthesis -clk_nets $leaf_names -buf_list $buffers -root_buf [lindex $buffers end] -max_skew 20 \
@@ -424,7 +411,7 @@ proc chain_registers {chain} {
 
 set last_masters {}
 foreach size {4 6f 8 12f 16f 24} {
-  lappend last_masters [lindex [masters_matching BUFx${size}_ASAP7_75t_R] 0]
+  lappend last_masters [lindex [masters_matching BUFx${size}_ASAP7_75t_L] 0]
 }
 # The register block's gate takes a chain of its own behind the middle
 # chain, aimed at the free registers' mean, since the tree builder builds the

@@ -8,6 +8,72 @@ proc read_signoff_parasitics {folder} {
   }
 }
 
+# the next stronger cell of the same kind and flavour, or "" if none
+proc stronger_master {name} {
+  if {![regexp {^([A-Z0-9]+x)(\d+)(f?)(_ASAP7_75t_\w+)$} $name -> base drive suffix flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive ""
+  foreach master [masters_matching ${base}*$flavour] {
+    set candidate [$master getName]
+    if {[regexp "^${base}(\\d+)f?${flavour}\$" $candidate -> other] && $other > $drive \
+        && ($best eq "" || $other < $best_drive)} {
+      set best $candidate
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+# Drivers of pins past a share of the kit's 320 ps slew limit, or over a
+# capacitance limit, are sized up, three rounds at most, on wires estimated
+# from the placement, which cover the nets of cells added in the round.
+proc size_up_near_limits {share} {
+  set limit_ps 320.0
+  estimate_parasitics -placement
+  set_max_transition [expr {$share * $limit_ps}] [current_design]
+  set path [file join $::env(STAGE_DIR) near_limits.rpt]
+  for {set round 0} {$round < 3} {incr round} {
+    report_check_types -max_slew -max_capacitance -violators > $path
+    set input [open $path]
+    set pins [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} [read $input]]
+    close $input
+    set drivers [dict create]
+    foreach {line pin_name} $pins {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [string map {\\ {}} [get_full_name [get_property $driver instance]]] 1
+      }
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+      set inst [[stage_block] findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [stronger_master [[$inst getMaster] getName]]
+      if {$master ne ""} {
+        replace_cell [$inst getName] $master
+        incr sized
+      }
+    }
+    puts "near the limits: [expr {[llength $pins] / 2}] pins, $sized drivers sized up"
+    if {$sized == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set_max_transition $limit_ps [current_design]
+}
+
 proc cell_places {} {
   set places [dict create]
   foreach inst [[stage_block] getInsts] {
@@ -39,10 +105,12 @@ proc eco_round {route_options {edits {}}} {
 
   # Sign-off's parasitics do not cover the nets of cells added here, and
   # these are routed only after the repair. The last top run left two of them
-  # at 0.342 ns against 0.32 ns at SS (7 % over), so the repair keeps 10 % of
-  # each slew limit in hand.
-  set slew_margin 10
-  repair_design -slew_margin $slew_margin
+  # at 0.342 ns against 0.32 ns at SS (7 % over), so the drivers of pins
+  # within 10 % of a slew or capacitance limit are sized up. The design
+  # repair is not called: at the top it also buffered 2,964 nets into and
+  # over the partitions for sharper edges, which no limit asks for, and the
+  # reroute of its 3,017 buffers left 2,129 markers.
+  size_up_near_limits 0.9
   detailed_placement
   set after [cell_places]
 
@@ -52,7 +120,13 @@ proc eco_round {route_options {edits {}}} {
       lappend touched $name
     }
   }
+  # nets whose drivers the edits moved to another cell, listed in ::eco_nets
   set nets {}
+  if {[info exists ::eco_nets]} {
+    foreach net $::eco_nets {
+      dict set nets [$net getName] $net
+    }
+  }
   foreach name $touched {
     foreach iterm [[[stage_block] findInst $name] getITerms] {
       set net [$iterm getNet]
