@@ -140,29 +140,35 @@ misses").
 Hold at the partition's inputs
 ------------------------------
 
-Every minimum delay is 0 in the sign-off constraints. In the die an input's
-hold is read from the top's mean clock arrival (a port or strip buffer ahead
-of the pin) or from a top register, to the partition's register behind the
-pin, and the partition alone sees neither the 5% derates on the top's share
-of the tree nor the offset between the top's registers and its own. Its flow
-therefore repairs each input's hold as if the input came that much early,
-less the least delay of the top's cell ahead of the pin:
+Every minimum delay is 0 in the sign-off constraints. A port budget counts
+from the level's reference register, the register whose clock arrival is
+nearest the level's mean at every corner. A port path's hold check takes the
+early derate on the launching clock path and the late derate on the
+capturing one, each over the part that the two do not share, and a port path
+shares no clock path with its reference. Alone, the partition pays
+:math:`0.10\,t_{part}` on its own tree, where :math:`t_{part}` is its
+port registers' insertion from the pin. In the die the top's reference
+register, aligned with the partition's port registers, also reaches them
+through the top's share of the tree, so the input pays
+:math:`0.10\,(t_{pin} + t_{part})`. The flow therefore repairs each input's
+hold as if the input came early by
 
 .. math::
 
-   m = 0.05\,t_{top} + w_{FF} - d_{min}
+   m = 0.10\,t_{pin} + w_{FF} - d_{min}
 
-with the top's share of the tree at FF, the arrival at the partition clock
-pin, :math:`t_{top}` = 252 ps (233 to 252 ps on the routed trunk), the
-offset at FF between the top's mean arrival, which is the ports' reference,
-and the partitions' port registers, :math:`w_{FF}`, and :math:`d_{min}` the
-early delay at FF of the cell ahead of the pin. The plan took the alignment
-window of 10 ps for :math:`w_{FF}`. On sign-off's parasitics of the first
-trunk layout the west taps reached their partitions' pins up to 30 ps later
-against the top's mean than the east ones, and the partitions' inputs there
-missed hold by up to 30.6 ps at FF (1,528 endpoints, which an ECO at the top
-mended with 12,346 hold cells). The margin therefore takes the measured 30
-ps.
+with :math:`t_{pin}` the arrival at the partition's clock pin at FF without
+derate, :math:`w_{FF}` the alignment window at FF between the top's
+registers and the partitions' port registers, and :math:`d_{min}` the
+early delay at FF of the top's cell ahead of the pin. The rule of release
+1.3 took 5% on one side only.
+
+On the LVT trunk (run record "Clock correlation and alignment") the pins
+arrive at 238 to 254 ps at FF with the early derate, 250 to 267 ps without
+it, the flat check reads the pairs 0.2 to 5.4 ps apart from their partitions
+at FF, and the window is 10 ps, so :math:`m = 26.7 + 10 - 12 = 24.7` ps. It
+agrees with sign-off's hold at the top on that layout: with 31 ps the worst
+input (``phy2_rx_data[381]`` into link 2) kept 6.3 ps, a need of 24.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -175,18 +181,18 @@ ps.
    * - ``phy_rx_*``, ``phy_link_up``
      - strip buffer (BUFx2)
      - 12
-     - 30.6
-     - 31
+     - 24.7
+     - 25
    * - ``txl_*``, ``test_mode``, ``scan_en``, ``mbist_mode``, ``scan_in``
      - port buffer (BUFx2)
      - 12
-     - 30.6
-     - 31
+     - 24.7
+     - 25
    * - ``rdret_in``
      - port buffer at link 0, the neighbour's register elsewhere
      - 12
-     - 30.6
-     - 31
+     - 24.7
+     - 25
    * - ``dlv_grant``, ``rst_n``, ``cfg_*``, ``mbist_cmd_*``
      - top register under the same tap (clock to output)
      - 32
@@ -194,15 +200,13 @@ ps.
      - 0
 
 The register-fed inputs share their clock with the launching register up to
-the tap, so the offset between taps does not reach them. With the window of
-10 ps the rule gives 11 ps, and a flow on that margin left the partition
-2,790 hold and delay cells, which the top's hold misses then undid. On
-release 1.2's tree the rule with the window gives 12 to 15 ps against the 35
-ps that the flow used on every input. The flow keeps its 8 ps repair margin
+the tap, so the common-path credit takes most of the derate away (31.8 ps of
+hold on ``dlv_data`` with a credit of 28.9 ps, flat at FF). Release 1.3 used
+31 ps from an offset of 30 ps measured at the west taps, and the one-sided
+rule with the window had given 11 ps. The flow keeps its 8 ps repair margin
 on top, because the partition's hold read 4 to 6 ps worse in the die than
 alone; it goes once a flat run of both levels at FF passes without it. The
-partition's hold repair now uses the kit's delay cells too, as the top's
-does (run record "A designed clock trunk").
+partition's hold repair uses the kit's delay cells too, as the top's does.
 
 At the top the ``fab*`` outputs and the strip's ``phy*_tx_*`` outputs keep
 the specification's minimum of 0. The top sees both clock paths of those

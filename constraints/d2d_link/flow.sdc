@@ -11,14 +11,15 @@ source [file join [file dirname [info script]] common.sdc]
 # from them is false here; hold stays timed for the repair of shift paths.
 set_false_path -setup -from [get_ports {test_mode scan_en mbist_mode}]
 
-# In the die, an input's hold is read from the top's mean clock arrival, or
+# In the die, an input's hold is read from the top's reference register, or
 # from a top register, to this partition's late clock pin, so the 5% derates
-# on the top's share of the tree and the alignment of the two levels at FF
-# come on top of what the partition alone sees. The flow repairs each input's
-# hold that much early, less the least delay of the top's cell ahead of the
-# pin (budgets document, "Hold at the partition's inputs").
-set_input_delay {*}$outside -min -31 [get_ports {phy_rx_* phy_link_up txl_data txl_valid txl_first rdret_in}]
-set_input_delay {*}$outside -min -31 [get_ports {test_mode scan_en mbist_mode scan_in}]
+# of both clock paths on the top's share of the tree and the alignment of the
+# two levels at FF come on top of what the partition alone sees. The flow
+# repairs each input's hold that much early, less the least delay of the
+# top's cell ahead of the pin (budgets document, "Hold at the partition's
+# inputs").
+set_input_delay {*}$outside -min -25 [get_ports {phy_rx_* phy_link_up txl_data txl_valid txl_first rdret_in}]
+set_input_delay {*}$outside -min -25 [get_ports {test_mode scan_en mbist_mode scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {dlv_grant rst_n cfg_* mbist_cmd_*}]
 
 # At the top the transmit layer's valid and first bits pass a port buffer
