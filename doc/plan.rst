@@ -272,39 +272,43 @@ paths close by placement and budget, not by skew.
 The clock is distributed by a designed trunk along the north channel,
 built by ``flow/d2d_top/clock.tcl``, which finds the clock pin, the
 partitions' clock pins and the registers by query. A root buffer at the die's
-middle drives a repeater and a branch buffer each way, and each branch
-drives the taps above its two pairs' middles. Every tap is three stages of
-about 187 um from the root, on M6 at 0.16 um and twice the spacing, with
-BUFx24 cells. Each tap drives its two partitions' clock pins directly and,
-through a chain of clock buffers, the leaf tree of the pair's registers,
-which the tree builder builds alone. The chain's length, and the size of its
-last buffer, bring the mean of the leaf's registers to the partitions' clock
-pin arrival plus their mean insertion at their port registers, read from
-their timing view at each corner, less an allowance for what routing adds
-(20 ps, measured). A chain may have no buffer where the leaf tree itself is
-deep enough.
+middle drives a run of repeaters each way to a branch point at each quarter,
+and each branch point a run to the taps above its two pairs' middles. The
+repeaters stand at most 100 um apart, six stages from the root to every tap,
+on M6 at the default width and twice the spacing, with SLVT BUFx24 cells.
+Sign-off's extraction takes a wire's resistance per um at the one width its
+rules tabulate, so a wider trunk buys only capacitance there. Each tap drives
+its two partitions' clock pins directly and, through a chain of LVT clock
+buffers, the leaf tree of the pair's registers, which the tree builder
+builds alone with LVT buffers.
+
+The chains are aimed at the partitions' port registers as they sit in the
+die: the pin's arrival plus the partition's insertion at the pin's own
+transition, read from a table that the partition's flow writes for each
+corner (``d2d_link_<corner>.insertion_table``). The pins see 80 to 140 ps of
+transition through the tap's net, which puts the port registers up to 35
+ps later than behind an ideal pin. The ECO stage fits each chain again on
+sign-off's parasitics, as it stands or one buffer shorter with every size
+of its last two buffers, weighing the error against 10 ps at SS and 5 ps at
+FF together, since the partitions' side of a tap holds tap-net wire that
+speeds up less from SS to FF than the chain's cells.
 
 The register block, the MBIST sequencer, the event counters and the middle
-row stages lie 175 um east of the nearest tap, the one above pair 1. They
-hang on a tap of their own beside it, on the same branch net, through a
-chain of their own. That chain feeds the register block's clock gate and
-three gates of the same cell held open in every mode (the enable is the
-complement of the test enable), one for each third of the free registers,
-so that the gated and free leaves are built from the same cells with similar
-sink counts. The tree builder built the gated leaf shallower (150 ps against
-180 to 200 ps), so the register block's gate has a chain of its own aimed at
-the free registers' mean. A middle tap at the root, out and back along the
-trunk, was tried first; its registers came 25 to 80 ps off their aim after
-routing, as its path did not share the taps' structure.
+row stages form the middle group, on a branch of its own from the root, so
+that it loads neither side's trunk. Its chain of clock buffers stands in for
+the trunk, with its buffers 100 um apart for the same share of wire, and is
+aimed at the pairs' registers as fitted. That chain feeds the register
+block's clock gate, through a short chain of its own aimed at the free
+registers' mean, and three gates of the same cell held open in every mode
+(the enable is the complement of the test enable), one for each third of
+the free registers, so that the gated and free leaves are built from the
+same cells with similar sink counts.
 
-Extracted, the trunk's wire did not get faster with width: a stage of 187 um
-took 100 ps at SS at 0.16 um, 115 ps at the default width and 125 ps at
-0.288 um, since the resistance of about 3.4 kohm a stage stayed and only
-the capacitance grew. The taps are therefore about 400 ps from the clock pin
-at SS, and the plan's aim of 560 ps for the top's registers is out of reach
-on this trunk (run record "A designed clock trunk"). The partition's own
-tree was made one level shallower (leaf clusters of up to 40 registers within
-60 um and a BUFx24 root), 30 ps shorter at SS with half the clock buffers.
+The partition's own tree has leaf clusters of up to 40 registers within 60
+um, a BUFx24 root and LVT clock buffers; its port registers sit 174 ps after
+an ideal pin at SS, against 221 ps with RVT buffers. The top's register mean
+target of 560 ps at SS is read on sign-off's parasitics (run record "Clock
+correlation and alignment").
 
 Test
 ----

@@ -10,9 +10,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # registers. The register block, the MBIST sequencer, the event counters and
 # the middle row stages hang on one tap through a chain of their own. The
 # tree builder builds only the leaf trees.
-# The trunk, chains and leaves use the LVT clock buffers, as the
-# partition's tree does.
-set trunk_master [lindex [masters_matching BUFx24_ASAP7_75t_L] 0]
+# The chains and leaves use the LVT clock buffers, as the partition's tree
+# does. The trunk's buffers are SLVT: on LVT its six stages took 310 ps to
+# the taps at SS, and SLVT took the taps 38 to 43 ps earlier (run record
+# "Clock correlation and alignment").
+set trunk_master [lindex [masters_matching BUFx24_ASAP7_75t_SL] 0]
 set buffer_master [lindex [masters_matching BUFx12f_ASAP7_75t_L] 0]
 set gate_master [lindex [masters_matching ICGx1_ASAP7_75t_R] 0]
 set inverter_master [lindex [masters_matching INVx1_ASAP7_75t_R] 0]
@@ -33,6 +35,13 @@ set segment_um 100.0
 # drives about 40 um of wire, as the partition's upper tree levels do; a
 # chain to a far leaf spreads along the way.
 set chain_step_um 20.0
+
+# The middle group's chain stands in for the trunk, so its buffers stand
+# 100 um apart, as the trunk's repeaters do, for its delay to hold the same
+# share of wire. With 40 um between them it made the middle group 34.6 ps
+# late at SS and 17.3 ps early at FF against the pairs, since cells speed up
+# from SS to FF more than wire does.
+set middle_step_um 50.0
 
 # the partitions' port registers from their pins' arrival and transition
 source [file join $flow_dir clock_report.tcl]
@@ -175,9 +184,12 @@ foreach iterm $registers {
 # Chains of clock buffers from the taps. A chain's last buffer drives its
 # leaf net, whose tree the tree builder builds.
 proc chain_x {chain step} {
-  global chains chain_step_um
+  global chains chain_step_um middle_step_um
   set x0 [dict get $chains $chain x0]
   set x1 [dict get $chains $chain x1]
+  if {$chain eq "middle"} {
+    return [expr {$x0 + ($step % 2 ? 1 : -1) * [dbu $middle_step_um]}]
+  }
   if {abs($x1 - $x0) > [dbu [expr {4 * $chain_step_um}]]} {
     # spread along the way to a far leaf
     return [expr {$x0 + ($x1 - $x0) * $step / ([dict get $chains $chain length] + 1)}]
