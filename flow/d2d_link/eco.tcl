@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname $flow_dir] lib eco.tcl]
 set block [stage_block]
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_signoff_parasitics $::env(PARASITICS_DIR)
 allow_delay_cells
 
@@ -19,7 +19,7 @@ check_supplies
 check_routed $::env(STAGE_DIR)
 
 if {$edits > 0} {
-  extract_parasitics -for_timing
+  extract_for_timing
 }
 report_stage $::env(STAGE_DIR)
 save_stage $::env(DESIGN)

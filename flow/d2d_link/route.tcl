@@ -2,7 +2,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set block [stage_block]
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # The north band stays free of M6 for the top's switch buses. An obstruction
 # holds the router out of it and goes again before the database is saved.
@@ -27,7 +27,7 @@ report_stage_brief $::env(STAGE_DIR)/global_route_repaired.txt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_end_iter 64
 
 # repair on extracted wires
-repair_routed_timing -rounds 2 -setup_margin 5 -hold_margin 4 -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -route_args {-bottom_routing_layer M2 -top_routing_layer M6}
+repair_on_extracted_wires 2 5 4 {-skip_pin_swap} {-bottom_routing_layer M2 -top_routing_layer M6}
 
 # fill
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -40,6 +40,6 @@ check_legal
 check_supplies
 check_routed $::env(STAGE_DIR)
 
-extract_parasitics -for_timing
+extract_for_timing
 report_stage $::env(STAGE_DIR)
 save_stage $::env(DESIGN)

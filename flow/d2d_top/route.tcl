@@ -2,7 +2,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set block [stage_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # global route
 allow_delay_cells
@@ -32,7 +32,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env
 write_db $::env(STAGE_DIR)/$::env(DESIGN)_routed.odb
 
 # repair on extracted wires
-repair_routed_timing -rounds 2 -hold_margin 3 -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} -route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 900}
+repair_on_extracted_wires 2 0 3 {-skip_pin_swap} {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 900}
 mend_routing
 
 foreach strip $strips {
@@ -49,7 +49,7 @@ check_legal
 check_supplies
 check_routed $::env(STAGE_DIR) $router_markers_allowed
 
-extract_parasitics -for_timing
+extract_for_timing
 report_stage $::env(STAGE_DIR)
 report_clock_trunk $::env(STAGE_DIR)/trunk.txt
 save_stage $::env(DESIGN)

@@ -90,7 +90,7 @@ proc check_routed {folder {markers_allowed 0}} {
   set input [open $folder/drc.rpt]
   set markers [regexp -all {violation type} [read $input]]
   close $input
-  set faults [check_wiring]
+  set faults [count_wiring_faults]
   set report [open $folder/routing.txt w]
   puts $report "router markers $markers"
   puts $report "wiring faults $faults"

@@ -43,7 +43,7 @@ if {[info exists ::env(LIBERTY_FILE)]} {
   }
   read_constraints [file join $copy [file tail $::env(SDC_FILE)]]
   set_wire_values
-  extract_parasitics -for_timing -ext_model_file $rules
+  extract_for_timing -ext_model_file $rules
   write_timing_model -library_name [file rootname [file tail $::env(LIBERTY_FILE)]] $::env(LIBERTY_FILE)
 }
 

@@ -22,7 +22,7 @@ load_stage $::env(STAGE_INPUT)
 set clock_tree_built 1
 read_constraints [file join $copy [file tail $::env(SDC_FILE)]]
 set_wire_values
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_FILE)]] $::env(VIEW_FILE)
 
 # mean clock arrival at the registers on the data ports' paths, from the
