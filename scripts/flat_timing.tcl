@@ -546,3 +546,44 @@ if {[llength $pairs] == 0 || [llength $generated] == 0} {
     }
   }
 }
+
+# Port hold by interface: the worst hold path through each group of partition
+# pins or into each group of top ports, with its common-path credit, and the
+# register that the top's constraints count port budgets from. Reported only.
+if {[info exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "FLAT NOTE reference pin of [lindex [split $key ,] 0]: [lindex [split $key ,] 1]"
+  }
+}
+set interfaces [list \
+  txl through {u_link*/txl_data* u_link*/txl_valid u_link*/txl_first} \
+  phy_rx through {u_link*/phy_rx_*} \
+  rdret through {u_link*/rdret_in*} \
+  dlv_data through {u_link*/dlv_data*} \
+  fab to {fab*} \
+  phy_tx to {phy*_tx_*}]
+foreach {label kind patterns} $interfaces {
+  if {$kind eq "to"} {
+    set points [get_ports -quiet $patterns]
+  } else {
+    set points [get_pins -quiet $patterns]
+  }
+  if {[llength $points] == 0} {
+    puts "RESULT port_hold_$label none"
+    continue
+  }
+  sta::redirect_string_begin
+  report_checks -path_delay min -$kind $points -format full_clock_expanded -digits 1
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^\s*(-?[\d.]+)\s+slack} $text -> slack]} {
+    puts "RESULT port_hold_$label none"
+    continue
+  }
+  set credit 0.0
+  regexp -line {^\s*(-?[\d.]+)\s+(?:[-\d.]+\s+)?clock reconvergence pessimism} $text -> credit
+  regexp -line {^Startpoint: (\S+)} $text -> start
+  regexp -line {^Endpoint: (\S+)} $text -> end
+  puts "RESULT port_hold_$label $slack"
+  puts "RESULT port_hold_crpr_$label $credit"
+  puts "FLAT NOTE port hold $label $slack ps, common path credit $credit ps, $start -> $end"
+}
