@@ -188,9 +188,13 @@ $(BUILD)/d2d_link/6_final/d2d_link.lef: $(BUILD)/d2d_link/6_final/d2d_link.gds f
 $(BUILD)/d2d_top/2_floorplan/inputs.sum: $(PARTITION_VIEWS)
 $(BUILD)/d2d_top/3_place/inputs.sum: $(PARTITION_VIEWS) $(BUILD)/d2d_link/scan_map.tsv
 # The same mean against the transition at the clock pin, which the top
-# reads at its tap nets' transition.
-$(BUILD)/d2d_link/6_final/d2d_link_%.insertion_table: $(BUILD)/d2d_link/6_final/views.sum flow/d2d_link/insertion.tcl
-	$(call run_logged,$(d2d_link_CORNER_ENV) CORNERS=$(view_corner_$*) STAGE_INPUT=$(@D)/d2d_link.odb STAGE_DIR=$(@D) TABLE_FILE=$@ $(LAYOUT) flow/d2d_link/insertion.tcl,$(@D)/insertion_$*.log)
+# reads at its tap nets' transition, on sign-off's parasitics of the
+# partition.
+$(BUILD)/d2d_link/6_final/d2d_link_%.insertion_table: $(BUILD)/d2d_link/6_final/views.sum flow/d2d_link/insertion.tcl $(BUILD)/signoff-d2d_link-timing/parasitics/SS.spef
+	$(call run_logged,$(d2d_link_CORNER_ENV) CORNERS=$(view_corner_$*) STAGE_INPUT=$(@D)/d2d_link.odb STAGE_DIR=$(@D) TABLE_FILE=$@ PARTITION_SPEF=$(BUILD)/signoff-d2d_link-timing/parasitics/$(spef_corner_$*).spef $(LAYOUT) flow/d2d_link/insertion.tcl,$(@D)/insertion_$*.log)
+
+spef_corner_ss = SS
+spef_corner_ff = FF
 
 INSERTION_TABLES = $(foreach corner,ss ff,$(BUILD)/d2d_link/6_final/d2d_link_$(corner).insertion_table)
 $(BUILD)/d2d_top/4_cts/inputs.sum: $(INSERTION_TABLES) flow/d2d_top/clock_report.tcl
