@@ -140,18 +140,21 @@ M5 edge pins kept clear of that pattern (plan, Floorplan). Release 1.1 had
 Clocks and resets
 -----------------
 
-``clk`` enters at the north centre and is distributed by the top's trunk: a
-root buffer, a repeater and a branch buffer each way, and a tap above each
-pair's middle, three stages of 187 um from the root on 0.16 um M6 wire.
-Each tap drives its two partitions' clock pins directly; the partitions'
-port registers sit 221 ps after their pin at SS and 132 ps at FF (from the
-partition's timing view of each corner, written beside the view as
-``d2d_link_<corner>.insertion``), and the top's registers under each tap
-are aimed at the pins' arrival plus that insertion. On the routed trunk the
-taps see the clock at about 370 ps at SS and 205 ps at FF, the partition
-pins at about 390 to 400 ps and 230 to 240 ps, and the top's registers at a
-mean of about 640 ps at SS (run record "A designed clock trunk" for the
-release figures). The register block's ``clk_axi`` comes from its clock gate
+``clk`` enters at the north centre and is distributed by the top's trunk:
+a root buffer at the die's middle and runs of SLVT repeaters, at most 100 um
+apart on default-width M6 with twice the spacing, to a tap above each
+pair's middle, six stages from the root. Each tap drives its two
+partitions' clock pins directly. The partition's port registers sit behind
+its pin by an insertion that grows with the pin's transition; the
+partition's flow tables it for each corner (``d2d_link_<corner>.insertion_table``,
+174 ps at SS and 112 ps at FF behind an ideal pin, about 196 and 124 ps at
+the 100 ps of transition that the tap nets give), and the top's registers
+under each tap are aimed at each pin's arrival plus the insertion at its own
+transition. On run 4 of the run record "Clock correlation and alignment",
+on sign-off's parasitics, the taps see the clock at 310 to 314 ps at SS and
+198 to 201 ps at FF, the partition pins at 331 to 343 ps and 216 to 226 ps,
+and the top's registers at a mean of 536 to 559 ps at SS by pair. The hand-off
+views are those of the last release run until the next one. The register block's ``clk_axi`` comes from its clock gate
 behind the middle tap, as do three gates of the same cell that stay open in
 every mode for the registers beside it. ``clk_axi`` has the edges 1, 2 and 5
 of ``clk``: it is high for one ``clk`` phase in each of its periods. ``clk_axi_en`` must be driven high in
@@ -252,8 +255,9 @@ ps counts the strip buffer and its wire (27 to 32 ps at SS), 30 ps of clock
 alignment and 23 ps of OCV on the top's share of the tree; the other
 partition budgets stand 23 ps looser than that sum, and the top's timing
 holds them. The partition repairs the hold of its inputs behind a top
-buffer as if they came 31 ps early, and those behind a top register as
-they are (budgets document, "Hold at the partition's inputs").
+buffer as if they came 25 ps early, derived from both clock paths' derates
+over the top's share of the tree, and those behind a top register as they
+are (budgets document, "Hold at the partition's inputs").
 
 VDD and VSS are pins on the M9 straps, 1.6 um wide every 25 um for each
 supply, over the whole die. The grid assumes that every strap is fed along
@@ -284,9 +288,10 @@ as they are.
 Pending items
 -------------
 
-The items below are open, each with its figure from the release run of
-d2972d6 (release 1.3). The rows of ``signoff/pending`` hold the same
-figures; neither level passes under ``--release``.
+The items below are open, each with its figure from run 4 of the run record
+"Clock correlation and alignment" (d81a485), which had no whole sign-off
+run; release 1.3 (d2972d6) is not signed off. The rows of
+``signoff/pending`` hold the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -294,20 +299,21 @@ figures; neither level passes under ``--release``.
    * - item
      - figure
      - cause
-   * - partition cell area
-     - 5,415.9 um2 against the goal of 5,400 um2
-     - inputs behind a top buffer repaired 31 ps early for the measured
-       offset of the west taps at FF
    * - partition setup
-     - +4.1 ps at SS against the target of +28 ps
-     - delay cells of that repair on the transmit layer's paths
+     - +14.3 ps at SS against the target of +28 ps
+     - ``rdret_in`` into its pass-through register
+   * - partition hold and delay cells
+     - 3,434 against 3,000
+     - with the 25 ps input margin the repair moved from the ports to after
+       the input logic, for no cause yet found
    * - top cell area and hold cells
-     - 6,026.6 um2 against 5,650; 13,233 hold and delay cells against 8,000
-     - fab ports held against the top's mean through a trunk of about 370 ps
-       to the taps at SS, and 4,246 cells from the ECO at FF
-   * - top's register mean
-     - 639 ps at SS against 560 ps
-     - a 187 um trunk stage takes 100 ps at SS on any width of M6
+     - 5,903.5 um2 against 5,650; 10,870 hold and delay cells against 8,000
+     - the ``fab*`` ports and the strip's ``phy*_tx_*`` outputs share no
+       clock path with their reference and pay both derates on a clock
+       latency of about 330 ps at FF
+   * - placed cells, die
+     - 336,139 against 335,000
+     - the hold and delay cells above
    * - partition budgets
      - all but the phy's 23 ps looser than derived
      - not derived again on the trunk

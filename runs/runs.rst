@@ -269,3 +269,30 @@ paths, causes and fixes.
      - 1 track at global route
      - 0
      - 6,027 um2 (13,233 hold and delay cells)
+   * - 17
+     - d2d_top
+     - run 2 (LVT clock buffers) to the ECO, sign-off slack and electrical
+     - +12.3 ps
+     - 0
+     - +6.3 ps
+     -
+     -
+     - 5,895 um2 (10,069 hold and delay cells)
+   * - 17
+     - d2d_link
+     - run 4 (25 ps input margin), sign-off slack and electrical
+     - +14.3 ps
+     - 0
+     - +9.4 ps
+     -
+     -
+     - 5,348 um2 (3,434 hold and delay cells)
+   * - 17
+     - d2d_top
+     - run 4 (SLVT trunk) to the ECO, sign-off slack and electrical; flat fails pair 1 alignment at SS
+     - +24.1 ps
+     - 0
+     - +3.6 ps
+     -
+     -
+     - 5,904 um2 (10,870 hold and delay cells)

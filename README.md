@@ -93,43 +93,89 @@ this arrangement.
 | scan chains | at most 1,200 flops, within 10% | 8 x 834-835, 7 x 886-887 | 8 chains a partition and 71 over the die, 834 to 887 flops each; shift passes at both levels | release run |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | partition 100%, 99.2%, 100%, 100%; top 100%, 98.7%, 100%, 100% | partition 100%, 99.2%, 100%, 100%; top 100% and 98.7% (the same 3 branches as in 1.2), mutants check passed | release run |
 
+## Since release 1.3
+
+The work after release 1.3 is not released. Its figures come from run 4 of
+the run record "Clock correlation and alignment": the layouts of commit
+d81a485 built with 8 threads, judged by `signoff run --only
+parasitics,slack,electrical` at the top and `--only slack,electrical` at
+the partition, and by the flat check on sign-off's parasitics of both
+levels. The clocks check and the rest of sign-off were not run on them.
+
+| figure | target | release 1.3 (d2972d6) | run 4 (d81a485) |
+|---|---|---|---|
+| top setup at SS | +10 ps | -12.8 ps (fails) | +24.1 ps |
+| top hold at FF | 0 ps | +5.3 ps | +3.6 ps |
+| top electrical | every pin in limits | 2 pins at 0.342 ns (fails) | 25 of 25 items pass |
+| partition setup at SS | +28 ps | +4.1 ps | +14.3 ps (missed, pending) |
+| partition hold at FF | 0 ps | +9.0 ps | +9.4 ps |
+| top's registers, mean at SS on sign-off's parasitics | 560 ps | 672 to 703 ps | 536 to 559 ps by pair, 558 ps the middle group |
+| alignment per tap, flat | 20 ps SS, 10 ps FF | 6 to 32 ps SS, 14 to 26 ps FF (fails) | pairs +11.4 to +22.6 ps at SS (pair 1 over the window, fails), -2.0 to +8.1 ps at FF |
+| flat timing, four modes | 0 ps | setup -22.9 ps SS (fails) | setup +33.7 ps SS, hold +3.6 ps FF and +24.9 ps SS in all four modes |
+| partition cell area | goal 5,400 um2 | 5,415.9 um2 | 5,348.4 um2 (flow) |
+| top cell area | goal 5,650 um2 | 6,026.6 um2 | 5,903.5 um2 (flow; missed, pending) |
+| partition hold and delay cells | 3,000 | 4,085 | 3,434 (missed, pending) |
+| top hold and delay cells | 8,000 | 13,233 | 10,870 (missed, pending) |
+| placed cells, die | 335,000 | 345,213 | 336,139 (missed, pending; 332,622 in run 2) |
+
+The changes: the flow's extraction was compared with sign-off's (sign-off
+reads a wire's resistance at the one width its rules tabulate, so the 0.16
+um trunk read five times its drawn resistance), the trunk went back to the
+default width with SLVT repeaters at most 100 um apart, every other clock
+buffer at both levels to LVT, the chains aim at the partitions' port
+registers read at each pin's own transition and are fitted again on
+sign-off's parasitics at SS and FF together, the middle group has a branch
+of its own, the partition's input hold margin is derived from both clock
+paths (25 ps), the ECO keeps the slew limit and stops on any pin over it,
+and the flat check finds the free group beside the register block's gate
+and reports hold per interface.
+
 ## Closed and open
 
 Closed: the interface specification, the plan, the design review with cases
-C1 to C8 and D1 to D4, both protocol models, the reference model, the RTL
-(frozen at d90f9f9, changed after the freeze at the partition's inputs, in
-the march and in the retry controller's boundary choice, each with its
-reason), the top-level bench (18 runs, locked), constraints for four modes
-at both levels (``clk_axi`` with the edges 1, 2 and 5 of ``clk``), release
-1.2 signed off at both levels under `--release`, the designed clock trunk
-at the top, built by query with a tap above each pair and aligned chains,
-the partition's four-level tree, its hold repair with the kit's delay cells
-and its input margin per interface, the hold and delay cells counted by
-interface in `make signoff`, and the clock alignment of both levels in flat
-timing.
+C1 to C8, D1 to D4 and E1 to E5, both protocol models, the reference model,
+the RTL (frozen at d90f9f9, changed after the freeze at the partition's
+inputs, in the march and in the retry controller's boundary choice, each
+with its reason), the top-level bench (18 runs, locked), constraints for
+four modes at both levels (``clk_axi`` with the edges 1, 2 and 5 of
+``clk``), release 1.2 signed off at both levels under `--release`, the
+designed clock trunk at the top, the partition's four-level LVT tree, the
+hold and delay cells counted by interface in `make signoff`, the clock
+alignment of both levels in flat timing, and the correlation of the flow's
+extraction with sign-off's.
 
-Open, each with its figure from the release run:
+Open:
 
-- the targets of the recovery that three trunk layouts missed, listed in
-  `signoff/pending`: the partition's cell area (5,415.9 um2 against 5,400),
-  hold and delay cells (4,085 against 3,000) and setup (+4.1 ps against
-  +28); the top's cell area, hold and delay cells (13,233 against 8,000),
-  the die's placed cells (345,213 against 335,000) and the top's register
-  mean (639 ps against 560 ps at SS). The trunk reaches the taps at about
-  370 ps at SS, as a stage of 187 um takes 100 ps on any width of M6 in the
-  extraction, and the partitions' inputs are repaired 31 ps early, since on
-  sign-off's parasitics the west taps reach their partitions up to 30 ps
-  late against the top's mean at FF (run record "A designed clock trunk");
-- the top's ECO on sign-off's parasitics added 4,246 hold cells for 47
-  endpoints that missed hold at FF;
-- the register block's neighbours hang on a tap of their own, and their
-  offset against the partitions is reported, not judged;
+- release 1.3 is not signed off, and the work since (run 4) has had no
+  whole sign-off run; the next release run is `make -j2 signoff` from a
+  clean checkout with `--release` at both levels;
+- targets that three attempts missed, listed in `signoff/pending` with
+  their best figures and what limits them: the partition's hold and delay
+  cells and setup, the top's hold and delay cells and cell area, and the
+  die's placed cells (run record "Clock correlation and alignment");
+- on run 4 the flat check fails on pair 1, whose registers sit 22.6 ps
+  after its partitions' port registers at SS against the 20 ps window: the
+  insertion table was taken on the flow's extraction of the partition,
+  which reads its clock tree slower than sign-off's parasitics do; the
+  table now reads the partition's sign-off parasitics (not yet measured on
+  a layout);
+- the flow's own extraction reads the taps 9 to 12 ps and the pairs'
+  registers 12 to 15 ps earlier than sign-off at SS, above the 5 ps aimed
+  at; the chains' last fit and the ECO's hold repair run on sign-off's
+  parasitics;
+- the 25 ps input margin gave 174 more hold and delay cells at the
+  partition than 31 ps, the cells moving from the ports to after the input
+  logic, for no cause yet found;
+- the ECO's slew pass stopped an experiment (SLVT trunk at 6 threads) on
+  31 to 39 pins at 340 to 410 ps on the flow's extraction with one routed
+  pass; that layout was not run again with three passes and the buffer
+  placed from the driver's pin, which passed on runs 3 and 4;
 - partition budgets other than the phy's stand 23 ps looser than their
-  derivation; they were not derived again on the trunk, and the cause of the
-  26 pins over the slew limit in the earlier attempt was not looked for on a
-  layout;
-- the 8 ps hold repair margin of the partition stays, as no flat run at FF
-  without it was made;
+  derivation (not part of this work);
+- the 8 ps hold repair margin of the partition stays, as no flat run of
+  both levels at FF without it was made;
+- the hand-off views and the integration notes' figures are those of
+  release 1.2's and 1.3's layouts until the next release run;
 - whether the ACK sweep of the bench's `errors` run alone would catch the
   retry controller copy whose choice for a starting flit ignores the flit
   start is not known; the NAK sweep catches it (test plan).
