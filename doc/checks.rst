@@ -235,7 +235,11 @@ between ``clk`` and ``clk_axi``. Where the gate hangs on a chain of clock
 buffers of its own, the free group is taken at the first net ahead of the
 chain that feeds other clock sinks, and a die where that net feeds nothing
 else fails. The difference of the two means is reported, not judged; hold
-between the two clocks is judged with the rest. Func is judged, within 20 ps at SS and 10 ps at FF; the other
+between the two clocks is judged with the rest. Each session also names the
+reference register of the port budgets and reports the worst hold path of
+each interface (through the partitions' ``txl``, ``phy_rx``, ``rdret_in``
+and ``dlv_data`` pins, and into the ``fab`` and ``phy_tx`` ports) with the
+credit of its shared clock path; these are reported, not judged. Func is judged, within 20 ps at SS and 10 ps at FF; the other
 modes' figures are printed. With ``--require-taps``, as ``make signoff``
 runs it, a die without pair taps or without the gated clock fails.
 
