@@ -226,22 +226,27 @@ The session also measures the clock alignment of the two levels. A pair's
 tap is the cell that drives both partitions' clock pins. The top's
 registers in its clock fanout are compared with the partitions' port
 registers, those on paths from or to their data pins, and the difference of
-the two mean late arrivals is the pair's alignment. The middle group, the
-registers around the register block's clock gate, is judged against the
-partitions of its tap when it hangs on a pair's tap; hung on a tap of its
-own, its offset against all pairs is reported and not judged. The session also gives the mean arrival of the gated (``clk_axi``) and
+the two mean late arrivals is the pair's alignment. Func is judged, within
+20 ps at SS and 10 ps at FF; the other modes' figures are printed. The
+middle group, the registers around the register block's clock gate, is
+judged against the partitions of its tap when it hangs on a pair's tap;
+hung on a branch of its own, its offset against all pairs is reported and
+not judged. With ``--require-taps``, as ``make signoff`` runs it, a die
+without pair taps or without the gated clock fails.
+
+The session also gives the mean arrival of the gated (``clk_axi``) and
 free registers beside that gate, their difference, and the worst hold
 between ``clk`` and ``clk_axi``. Where the gate hangs on a chain of clock
 buffers of its own, the free group is taken at the first net ahead of the
 chain that feeds other clock sinks, and a die where that net feeds nothing
 else fails. The difference of the two means is reported, not judged; hold
-between the two clocks is judged with the rest. Each session also names the
-reference register of the port budgets and reports the worst hold path of
-each interface (through the partitions' ``txl``, ``phy_rx``, ``rdret_in``
-and ``dlv_data`` pins, and into the ``fab`` and ``phy_tx`` ports) with the
-credit of its shared clock path; these are reported, not judged. Func is judged, within 20 ps at SS and 10 ps at FF; the other
-modes' figures are printed. With ``--require-taps``, as ``make signoff``
-runs it, a die without pair taps or without the gated clock fails.
+between the two clocks is judged with the rest.
+
+Each session names the reference register of the port budgets and reports
+the worst hold path of each interface (through the partitions' ``txl``,
+``phy_rx``, ``rdret_in`` and ``dlv_data`` pins, and into the ``fab`` and
+``phy_tx`` ports) with the credit of its shared clock path. These figures
+are reported, not judged.
 
 Hold and delay cells
 --------------------
