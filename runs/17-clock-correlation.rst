@@ -142,13 +142,15 @@ and is fitted against the pairs.
      - +12.7 / +1.5 ps
 
 The ECO's fit read pair 1 at +12.5 ps at SS on run 4 and the flat check
-+22.6 ps: the table is taken on the flow's extraction of the partition,
-which reads its clock tree slower than sign-off's parasitics do (the flow
-reads leaf nets 13% higher in capacitance), so the table put the port
-registers 2 to 10 ps later than the flat die has them, most at pair 1,
-whose tap net is the longest (3.9 kohm). The table is next to be taken on
-sign-off's parasitics of the partition; run 4 fails the flat check on that
-one figure.
++22.6 ps. The table is not the cause: read at each pin's transition on the
+final layout (69 to 96 ps at SS) it puts every pair's port registers within
+0.5 ps of the flat die (pair 1 at 536.4 ps against 535.9 ps), and taken on
+sign-off's parasitics of the partition it reads within 1 ps of the flow's
+extraction. The fit is made on sign-off's parasitics of the layout before
+the ECO, and the ECO then reroutes the leaf net of every chain that lost a
+buffer from a driver 40 um away; pair 1's registers came 10 ps later on the
+final layout than the fit had them. The fit is next to be checked again on
+the routed result. Run 4 fails the flat check on that one figure.
 
 Port hold
 ---------

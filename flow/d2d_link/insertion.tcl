@@ -26,10 +26,7 @@ set clock_tree_built 1
 read_constraints [file join $copy [file tail $::env(SDC_FILE)]]
 set_wire_values
 
-# Sign-off's parasitics of the partition: the flow's own extraction reads the
-# clock tree's leaf nets 13% higher in capacitance, which put the port
-# registers 2 to 10 ps later than the flat die has them (run record "Clock
-# correlation and alignment").
+# sign-off's parasitics of the partition, as the flat check reads it
 read_spef $::env(PARTITION_SPEF)
 set_propagated_clock [all_clocks]
 foreach key [array names ::clock_arrival::chosen] {

@@ -155,10 +155,10 @@ Open:
   die's placed cells (run record "Clock correlation and alignment");
 - on run 4 the flat check fails on pair 1, whose registers sit 22.6 ps
   after its partitions' port registers at SS against the 20 ps window: the
-  insertion table was taken on the flow's extraction of the partition,
-  which reads its clock tree slower than sign-off's parasitics do; the
-  table now reads the partition's sign-off parasitics (not yet measured on
-  a layout);
+  ECO fits the chains on the layout before its own reroute, and the leaf
+  net of a chain that lost a buffer is rerouted from a driver 40 um away,
+  which moved pair 1's registers 10 ps later than the fit had them (the
+  partitions' side of the fit is within 0.5 ps of the flat die);
 - the flow's own extraction reads the taps 9 to 12 ps and the pairs'
   registers 12 to 15 ps earlier than sign-off at SS, above the 5 ps aimed
   at; the chains' last fit and the ECO's hold repair run on sign-off's
