@@ -378,6 +378,11 @@ Targets
      - not measured
      - not measured
 
+Run 5 rebuilt both levels from synthesis with the tool-neutral names of
+the layout tool's commands and the insertion table on sign-off's parasitics
+of the partition: its partition and top came out the same as run 4's, DEF
+and netlist byte for byte, so run 4's figures stand for that commit.
+
 Run 3 was run 4 without the middle group's wider chain: top sign-off setup
 +16.2 ps and hold +9.0 ps, partition as run 4.
 

@@ -101,6 +101,9 @@ d81a485 built with 8 threads, judged by `signoff run --only
 parasitics,slack,electrical` at the top and `--only slack,electrical` at
 the partition, and by the flat check on sign-off's parasitics of both
 levels. The clocks check and the rest of sign-off were not run on them.
+Run 5, on the commits after d81a485 (tool-neutral names in the flow, the
+insertion table on sign-off's parasitics), rebuilt both levels from
+synthesis and gave the same layouts, DEF and netlist byte for byte.
 
 | figure | target | release 1.3 (d2972d6) | run 4 (d81a485) |
 |---|---|---|---|
