@@ -123,7 +123,7 @@ synthesis and gave the same layouts, DEF and netlist byte for byte.
 
 The changes: the flow's extraction was compared with sign-off's (sign-off
 reads a wire's resistance at the one width its rules tabulate, so the 0.16
-um trunk read five times its drawn resistance), the trunk went back to the
+um trunk's wire read five times its drawn resistance), the trunk went back to the
 default width with SLVT repeaters at most 100 um apart, every other clock
 buffer at both levels to LVT, the chains aim at the partitions' port
 registers read at each pin's own transition and are fitted again on
