@@ -382,6 +382,8 @@ Run 5 rebuilt both levels from synthesis with the tool-neutral names of
 the layout tool's commands and the insertion table on sign-off's parasitics
 of the partition: its partition and top came out the same as run 4's, DEF
 and netlist byte for byte, so run 4's figures stand for that commit.
+``signoff run --only clocks`` on run 5's top passed 32 of 32 items in 3,870
+s.
 
 Run 3 was run 4 without the middle group's wider chain: top sign-off setup
 +16.2 ps and hold +9.0 ps, partition as run 4.
@@ -396,9 +398,10 @@ register and pay both derates on a clock latency of about 330 ps at FF.
 Not done or not met
 -------------------
 
-- No whole sign-off run was made on these layouts: clocks, power, IR, DRC,
-  LVS and the rest of the checks are unmeasured on them, and power is
-  unmeasured with the LVT clock buffers.
+- No whole sign-off run was made on these layouts: beyond parasitics,
+  slack, electrical and clocks, the checks (power, IR, DRC, LVS and the
+  rest) are unmeasured on them, and power is unmeasured with the LVT clock
+  buffers.
 - The flat check fails on run 4 at pair 1, +22.6 ps at SS against its 20
   ps window; the insertion table is to be taken on sign-off's parasitics of
   the partition.

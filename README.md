@@ -100,7 +100,8 @@ the run record "Clock correlation and alignment": the layouts of commit
 d81a485 built with 8 threads, judged by `signoff run --only
 parasitics,slack,electrical` at the top and `--only slack,electrical` at
 the partition, and by the flat check on sign-off's parasitics of both
-levels. The clocks check and the rest of sign-off were not run on them.
+levels. `signoff run --only clocks` on run 5's layout, the same as run
+4's, passed 32 of 32 items (3,870 s); the rest of sign-off was not run.
 Run 5, on the commits after d81a485 (tool-neutral names in the flow, the
 insertion table on sign-off's parasitics), rebuilt both levels from
 synthesis and gave the same layouts, DEF and netlist byte for byte.
@@ -110,6 +111,7 @@ synthesis and gave the same layouts, DEF and netlist byte for byte.
 | top setup at SS | +10 ps | -12.8 ps (fails) | +24.1 ps |
 | top hold at FF | 0 ps | +5.3 ps | +3.6 ps |
 | top electrical | every pin in limits | 2 pins at 0.342 ns (fails) | 25 of 25 items pass |
+| top clocks | every item | 32 of 32 | 32 of 32 (run 5) |
 | partition setup at SS | +28 ps | +4.1 ps | +14.3 ps (missed, pending) |
 | partition hold at FF | 0 ps | +9.0 ps | +9.4 ps |
 | top's registers, mean at SS on sign-off's parasitics | 560 ps | 672 to 703 ps | 536 to 559 ps by pair, 558 ps the middle group |
