@@ -55,6 +55,7 @@ module d2d_link #(
 
   logic         link_up_q;
   logic         enable_q;
+  logic         held_off;
   logic         link_active;
   logic [7:0]   ack_interval_q;
   logic [15:0]  replay_timeout_q;
@@ -66,7 +67,7 @@ module d2d_link #(
   logic         stage;
   logic         stage_half;
   logic         half_stack;
-  logic         half_pending;
+  logic         half_release;
   logic         push;
   logic         room;
 
@@ -100,18 +101,22 @@ module d2d_link #(
   // link state
   // phy_link_up is registered beside its pin, and the quasi-static conditions
   // beside it; the link is active in the cycle after all of them held, as when
-  // one register sampled them
+  // one register sampled them. A link held off by ENABLE or mbist_mode while
+  // phy_link_up stayed high waits for a retrain, since the far end went on
+  // with its own session.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_up_q <= 1'b0;
       enable_q  <= 1'b0;
+      held_off  <= 1'b0;
     end else begin
       link_up_q <= phy_link_up;
       enable_q  <= cfg_enable && !mbist_mode;
+      held_off  <= link_up_q && (held_off || !enable_q);
     end
   end
 
-  assign link_active = link_up_q && enable_q;
+  assign link_active = link_up_q && enable_q && !held_off;
 
   // the configuration fields meet the retry controller's comparators from
   // registers beside their pins; they change only by register writes
@@ -151,7 +156,7 @@ module d2d_link #(
     .stage          (stage),
     .stage_half     (stage_half),
     .half_stack     (half_stack),
-    .half_pending   (half_pending),
+    .half_release   (half_release),
     .push           (push),
     .rx_ack_valid   (rx_ack_valid),
     .rx_ack         (rx_ack),
@@ -172,7 +177,7 @@ module d2d_link #(
     .stage        (stage),
     .stage_half   (stage_half),
     .half_stack   (half_stack),
-    .half_pending (half_pending),
+    .half_release (half_release),
     .push         (push),
     .room         (room),
     .dlv_data     (dlv_data),

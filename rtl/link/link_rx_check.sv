@@ -9,7 +9,7 @@ module link_rx_check (
   output logic         stage,
   output logic         stage_half,
   output logic         half_stack,
-  output logic         half_pending,
+  output logic         half_release,
   output logic         push,
   output logic         rx_ack_valid,
   output logic [7:0]   rx_ack,
@@ -30,6 +30,7 @@ module link_rx_check (
   logic [15:0] partial;
   logic [15:0] partial_crc;
   logic [15:0] final_crc;
+  logic        stage_pass;
   logic        check_valid;
   logic        check_half;
   logic        check_pass;
@@ -96,6 +97,8 @@ module link_rx_check (
   assign stage_half = beat_index[1];
   assign half_stack = header_stack;
 
+  assign stage_pass = final_crc == beat_data[511:496];
+
   always_ff @(posedge clk) begin
     if (!rst_n || !link_active) begin
       check_valid <= 1'b0;
@@ -104,7 +107,7 @@ module link_rx_check (
     end else begin
       check_valid <= stage;
       check_half  <= beat_index[1];
-      check_pass  <= final_crc == beat_data[511:496];
+      check_pass  <= stage_pass;
     end
   end
 
@@ -127,9 +130,11 @@ module link_rx_check (
              || (data_taken && !expected && !duplicate)
              || ((fresh_first || fresh_second) && !room);
 
-  // halves that may reach the delivery fifo, so the port is asked for early
-  assign half_pending = (stage && header_kind)
-                     || (check_valid && check_pass && header_kind && room && (!check_half || check_second));
+  // a half in the crc stage that the check cycle will release if its slots
+  // are free: the crc, the class and the state that decide it are all known
+  // here, so the port is asked for only for a half that reaches the fifo
+  assign half_release = stage && header_kind && stage_pass
+                     && (beat_index[1] ? check_second : (expected && !expect_half));
 
   // receiver state
   always_ff @(posedge clk) begin

@@ -7,7 +7,7 @@ module link_rx_deliver (
   input  logic         stage,
   input  logic         stage_half,
   input  logic         half_stack,
-  input  logic         half_pending,
+  input  logic         half_release,
   input  logic         push,
   output logic         room,
   output logic [511:0] dlv_data,
@@ -33,6 +33,7 @@ module link_rx_deliver (
   logic              busy;
   logic              next_valid;
   logic              next_stack;
+  logic              pending;
   logic              want;
   logic              want_stack;
   logic              valid_q;
@@ -94,7 +95,9 @@ module link_rx_deliver (
   assign busy       = second_due || start;
   assign next_valid = busy ? slot_valid[!read_slot] : slot_valid[read_slot];
   assign next_stack = busy ? slot_stack[!read_slot] : head_stack;
-  assign want       = link_active && (next_valid || half_pending);
+  // a half that the next cycle pushes, or one pushed now
+  assign pending    = (half_release && slot_free) || push;
+  assign want       = link_active && (next_valid || pending);
   assign want_stack = next_valid ? next_stack : half_stack;
 
   // output register

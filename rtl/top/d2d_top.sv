@@ -171,6 +171,7 @@ module d2d_top (
   logic [7:0][7:0]  cfg_ack_interval;
   logic [7:0][15:0] cfg_replay_timeout;
   logic             mbist_start;
+  logic             mbist_start_taken;
   logic [7:0][2:0]  counter_clear;
 
   logic             mbist_busy;
@@ -213,6 +214,7 @@ module d2d_top (
     .cfg_ack_interval   (cfg_ack_interval),
     .cfg_replay_timeout (cfg_replay_timeout),
     .mbist_start        (mbist_start),
+    .mbist_start_taken  (mbist_start_taken),
     .counter_clear      (counter_clear),
     .mbist_busy         (mbist_busy),
     .mbist_done         (mbist_done),
@@ -243,6 +245,7 @@ module d2d_top (
     .rst_n         (rst_n_middle),
     .mbist_mode    (mbist_mode),
     .start_request (mbist_start),
+    .start_taken   (mbist_start_taken),
     .cmd_valid     (cmd_valid),
     .cmd_we        (cmd_we),
     .cmd_addr      (cmd_addr),

@@ -7,8 +7,9 @@ module top_mbist #(
   input  logic                  rst_n,
   input  logic                  mbist_mode,
 
-  // held for one clk_axi cycle
+  // held until start_taken has been high at a clk_axi edge
   input  logic                  start_request,
+  output logic                  start_taken,
 
   output logic                  cmd_valid,
   output logic                  cmd_we,
@@ -29,15 +30,21 @@ module top_mbist #(
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
-  // start on the request's rising edge
+  // start on the request's rising edge, seen only out of reset: a request
+  // made while rst_n holds this block stays until it leaves reset
   logic start_seen;
   logic start;
 
   always_ff @(posedge clk) begin
-    start_seen <= start_request;
+    if (!rst_n) begin
+      start_seen <= 1'b0;
+    end else begin
+      start_seen <= start_request;
+    end
   end
 
-  assign start = start_request & !start_seen & mbist_mode & !busy;
+  assign start       = start_request & !start_seen & mbist_mode & !busy;
+  assign start_taken = start_seen;
 
   // march position
   // elements 0 to 5 are w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and r0

@@ -27,8 +27,10 @@ module top_regs #(
   output logic [7:0][7:0]       cfg_ack_interval,
   output logic [7:0][15:0]      cfg_replay_timeout,
 
-  // one clk_axi cycle each
+  // mbist_start is held until the sequencer has taken it, out of reset;
+  // counter_clear is held for one clk_axi cycle
   output logic                  mbist_start,
+  input  logic                  mbist_start_taken,
   output logic [7:0][2:0]       counter_clear,
 
   // clk levels
@@ -191,7 +193,11 @@ module top_regs #(
       mbist_start   <= 1'b0;
       counter_clear <= '0;
     end else begin
-      mbist_start <= write_go && write_addr == ADDR_MBIST_CTRL && write_data[0];
+      if (write_go && write_addr == ADDR_MBIST_CTRL && write_data[0]) begin
+        mbist_start <= 1'b1;
+      end else if (mbist_start_taken) begin
+        mbist_start <= 1'b0;
+      end
       for (int n = 0; n < 8; n++) begin
         if (write_link_space && write_link == n[2:0] && write_offset == COUNTER_CLEAR) begin
           counter_clear[n] <= write_data[2:0];

@@ -61,11 +61,13 @@ module top_switch_pair (
   end
 
   // port output registers
+  // a half whose first beat is on the port gets its second beat, which its
+  // link presents in the same cycle, also while rst_n holds the pair
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fab_valid <= 2'b00;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!rst_n) begin
+        fab_valid[s] <= fab_valid[s] && !fab_last[s] && (present[0][s] | present[1][s]);
+      end else begin
         fab_valid[s] <= present[0][s] | present[1][s];
       end
     end
