@@ -122,15 +122,23 @@ It then requests a replay of every flit still outstanding, if any. A replay
 starts at the next flit boundary of the transmitter: a data flit in progress
 is finished first. The first replay read of the retry buffer is issued only
 after the last beat of that flit has been written. Replayed flits go out in
-SEQ order, back to back, before any new flit. At each replayed flit's start,
-a flit already retired by an ACK received meanwhile is skipped. A NAK that
-arrives during a replay restarts it from the NAK's ACK + 1 at the next flit
-boundary.
+SEQ order, back to back, before any new flit. A NAK control flit sent between
+two replayed flits is followed by 3 idle cycles before the next replayed
+flit. At each replayed flit's start, a flit already retired by an ACK
+received meanwhile is skipped. A NAK that arrives during a replay restarts it
+from the NAK's ACK + 1 at the next flit boundary.
+
+A NAK acts 3 cycles after the last beat of its half on ``phy_rx``. Whether it
+asks for a replay is decided on the flits outstanding in that cycle, and a
+flit taken on ``txl`` in that cycle or later does not count. The replay then
+sends every flit outstanding when it starts.
 
 The replay timer counts cycles while flits are outstanding and no replay is
 in progress. It clears when an ACK retires a flit and when a replay starts.
-When it reaches ``REPLAY_TIMEOUT`` it starts a replay of all outstanding flits
-as a NAK would. A timeout of 0 disables it.
+It starts a replay of all outstanding flits, as a NAK would, when its count
+reaches ``REPLAY_TIMEOUT`` or is above a value just written. Lowering
+``REPLAY_TIMEOUT`` below the count therefore starts one at once. A timeout of
+0 disables the timer.
 
 Receiver
 ~~~~~~~~
@@ -169,8 +177,9 @@ half 1 released.
 
 A half that passes but finds no room for both its beats in the delivery FIFO
 is dropped, and sends a NAK and enters WAIT unless in WAIT. Its state does not
-advance. This is the link's flow control when both links of a pair send to
-one stack.
+advance. The delivery FIFO holds two halves (four beats), and room is counted
+after the beat read in the same cycle. This is the link's flow control when
+both links of a pair send to one stack.
 
 In WAIT the receiver releases nothing but the expected half. WAIT ends when
 the expected half passes and is released. One NAK is sent on entering WAIT,
@@ -179,12 +188,15 @@ and a lost NAK is covered by the far end's replay timer.
 ACK and NAK control flits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every flit sent carries the receiver's current ACK. A NAK request is sent as a
-control flit with NAK set at the next flit boundary. An ACK is pending once
-the receiver's ACK differs from the last one sent, or a duplicate was dropped.
-It is sent as a control flit at a flit boundary when no data flit is due
-there and the ACK has been pending for at least ``ACK_INTERVAL`` cycles; after
-a duplicate it goes at once. Any flit sent clears the pending ACK.
+Every flit sent carries the receiver's ACK after all halves released whose
+last beat was on ``phy_rx`` at least 5 cycles before the flit's beat 0 on
+``phy_tx``. A NAK request is sent as a control flit with NAK set at the next
+flit boundary. NAK requests made up to the cycle in which a NAK control flit
+starts share that flit. An ACK is pending once the receiver's ACK differs from
+the last one sent, or a duplicate was dropped. It is sent as a control flit at
+a flit boundary when no data flit is due there and the ACK has been pending
+for at least ``ACK_INTERVAL`` cycles; after a duplicate it goes at once. Any
+flit sent clears the pending ACK.
 
 At a flit boundary the transmitter sends, in this order of priority: a NAK
 control flit, a replayed flit, a new data flit, an ACK control flit.
@@ -194,18 +206,22 @@ Link clear
 
 A link is active while ``phy_link_up`` is high, ``LINK_CFG.ENABLE`` is 1,
 ``mbist_mode`` is 0 and the link is out of reset. The link samples these
-conditions in a register. Beats on ``phy_rx`` are taken from the first cycle
+conditions in a register. However, a link that ENABLE or ``mbist_mode`` held
+inactive while ``phy_link_up`` stayed high stays inactive (``txl_ready`` and
+``phy_tx_valid`` low, ``phy_rx`` ignored, LINK_STATUS 0) until ``phy_link_up``
+has fallen and risen again, and then starts as after any link clear. The far
+end cannot see a local ENABLE and goes on with its own session, and only a
+retrain clears both ends. Beats on ``phy_rx`` are taken from the first cycle
 in which ``phy_link_up`` is high. ``txl_ready`` and ``phy_tx_valid`` fall in
 the cycle after ``phy_link_up`` falls: a beat taken on ``txl`` in the cycle in
 which ``phy_link_up`` falls is lost with the link state, and the PHY ignores
-``phy_tx`` in that cycle. While it is not active,
-all its sequence, ACK, window, replay, timer and WAIT state is clear,
-``phy_tx_valid`` and ``txl_ready`` are low, phy_rx beats are ignored, and
-halves not yet started on the delivery port are discarded. A half whose
-first beat was delivered always gets its second beat. The first valid beat
-on ``phy_rx`` after the link becomes active is beat 0 of a flit. Memory-test
-mode may be entered only with every link down, since the march overwrites the
-retry buffer.
+``phy_tx`` in that cycle. While it is not active, all its sequence, ACK,
+window, replay, timer and WAIT state is clear, ``phy_tx_valid`` and
+``txl_ready`` are low, phy_rx beats are ignored, and halves not yet started on
+the delivery port are discarded. A half whose first beat was delivered always
+gets its second beat. The first valid beat on ``phy_rx`` after the link
+becomes active is beat 0 of a flit. Memory-test mode may be entered only with
+every link down, since the march overwrites the retry buffer.
 
 Latency and throughput
 ----------------------
@@ -219,7 +235,7 @@ Without contention, and with no flit in transmission:
      - to
      - cycles
      - limit
-   * - last beat of half 0 on ``phy<n>_rx``
+   * - last beat of a half (0 or 1) on ``phy<n>_rx``
      - its first beat on its fabric port
      - 5
      - 8
@@ -227,6 +243,11 @@ Without contention, and with no flit in transmission:
      - first replayed beat on ``phy<n>_tx``
      - 8
      - 10
+   * - last beat of a half 0 on ``phy<n>_rx`` carrying a NAK that asks for a
+       replay
+     - first cycle in which ``txl<n>_ready`` is low at a flit boundary
+     - 4
+     -
    * - last beat on ``phy<n>_tx`` of a flit in transmission when a NAK
        arrives
      - first replayed beat on ``phy<n>_tx``
@@ -272,7 +293,8 @@ For each link ``n`` (0 to 7); bus widths are bits.
    * - ``clk_axi_en``
      - in
      - 1
-     - high in every second ``clk`` cycle; ``clk_axi`` pulses in those cycles
+     - high in every second ``clk`` cycle. ``clk_axi`` rises at the ``clk``
+       edge that ends each cycle in which ``clk_axi_en`` is high
    * - ``rst_n``
      - in
      - 1
@@ -366,7 +388,9 @@ Delivery switch
 Each port has an owner, one link of its pair. After reset, stack 0 belongs to
 link 2p and stack 1 to link 2p+1. A link may start a half on a stack only in
 the cycle after one in which it owned that stack's port. Each link also tells
-the switch, one cycle ahead, which stack its next half will need. Ownership
+the switch, one cycle ahead, which stack its next half will need. It asks
+only for a half that it releases into its delivery FIFO, not for one that
+fails its CRC, is a duplicate or a gap, or finds no room. Ownership
 of port s passes from link L to the other link O, at the end of cycle t, when
 O requests s in cycle t and either L starts a half on s in cycle t or L does
 not request s in cycle t. A link that does not request s in cycle t does not
@@ -383,14 +407,69 @@ Read-return bus
 each partition on its west edge and leaves on its east edge at the same
 height.
 
+Partition ports
+---------------
+
+``d2d_link`` has the ports of one link of the top's table, named without the
+link number (``phy_rx_data`` for ``phy<n>_rx_data``), with 8-bit ``scan_in``
+and ``scan_out``, and ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and
+``mbist_mode``. Its other ports connect it to the delivery switch, the
+register block and the memory-test sequencer of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``dlv_data``, ``dlv_valid``, ``dlv_last``, ``dlv_half``,
+       ``dlv_stack``
+     - out
+     - 512, 1, 1, 1, 1
+     - the half on the delivery port, with its stack
+   * - ``dlv_req``
+     - out
+     - 2
+     - bit s asks, one cycle ahead, for stack s for the next half to start
+   * - ``dlv_grant``
+     - in
+     - 2
+     - bit s high while the link owns port s
+   * - ``cfg_enable``, ``cfg_ack_interval``, ``cfg_replay_timeout``
+     - in
+     - 1, 8, 16
+     - levels from the register block (ENABLE, ACK_INTERVAL,
+       REPLAY_TIMEOUT)
+   * - ``evt_crc_error``, ``evt_nak_sent``, ``evt_replay``
+     - out
+     - 1, 1, 1
+     - one-cycle events for CRC_ERRORS, NAKS_SENT and REPLAYS
+   * - ``status_active``, ``status_wait``
+     - out
+     - 1, 1
+     - link active, receiver in WAIT (LINK_STATUS bits 0 and 1)
+   * - ``mbist_cmd_valid``, ``mbist_cmd_we``, ``mbist_cmd_addr``,
+       ``mbist_cmd_inv``, ``mbist_cmd_checker``
+     - in
+     - 1, 1, 8, 1, 1
+     - one march operation on all four macros (write or read, address,
+       inverse, checkerboard)
+   * - ``mbist_fail``
+     - out
+     - 4
+     - bit k high 4 cycles after a read command whose word from macro k
+       mismatched
+
 Registers
 ---------
 
 The AXI4-Lite slave accepts one write (address and data together) and one
 read at a time. Responses are OKAY. Registers are 32-bit words at addresses
 that are multiples of 4, and address bits 1 and 0 are not decoded. Unmapped
-addresses read 0 and ignore writes. Byte strobes apply to read-write fields. When a write and a read of
-one register are accepted in the same ``clk_axi`` cycle, the read returns the
+addresses read 0 and ignore writes, and so do bits not listed in a register.
+Byte strobes apply to read-write fields. When a write and a read of one
+register are accepted in the same ``clk_axi`` cycle, the read returns the
 value from before the write. A read returns the fields as they stand in the
 ``clk_axi`` cycle after its address was accepted, and ``rvalid`` rises three
 ``clk_axi`` cycles after that acceptance. Byte strobes do not apply to
@@ -460,7 +539,8 @@ the write-only command fields.
      - LINK_STATUS
      - RO
      - 0
-     - bit 0 link active, bit 1 receiver in WAIT
+     - bit 0 link active, bit 1 receiver in WAIT. Both read 0 while the link
+       is held inactive until a retrain (see Link clear)
    * - 0x118 + 0x20n
      - COUNTER_CLEAR
      - WO
@@ -468,7 +548,10 @@ the write-only command fields.
      - bit 0 clears CRC_ERRORS, bit 1 NAKS_SENT, bit 2 REPLAYS; reads 0
 
 The counters are 32 bits, count on ``clk`` and wrap. An event shows in its
-counter at most 8 cycles after it happens at the link. Each event is a
+counter, and a change of the link's state in LINK_STATUS, at most 8 cycles
+after it happens at the link. NAKS_SENT and REPLAYS count a NAK control flit
+or a replay when the transmitter starts it, before its first beat is on
+``phy_tx``, so a link clear can cut one that was counted. Each event is a
 one-cycle pulse, and back-to-back events all count. A clear and an event in
 the same ``clk`` cycle leave the counter at 0: the event is lost. Register
 fields are read as described above.
@@ -523,16 +606,19 @@ descending read 1 write 0; read 0 (any order). Here 0 is the background and 1
 its inverse. A solid background has every bit equal. In the checkerboard
 background bit i of the word at address a is ``(i + a) mod 2``. Addresses run
 0 to 255. The march takes 5,120 operations and DONE follows within 5,200
-cycles of START.
+cycles of START. A START written while ``rst_n`` alone holds the ``clk``
+domain is accepted and acts when the sequencer leaves reset, and DONE then
+follows within 5,200 cycles of that.
 
 FAIL is set if any read mismatches. FAIL_MACRO and FAIL_ADDR give the first
 mismatch in march order, and among macros failing on the same operation the
 lowest ``4n + k``. Macro k of link n holds bits ``128k+127`` to ``128k`` of
-the retry word. START clears DONE, FAIL and the failure fields, and sets
-BUSY. A reset of ``clk`` clears the status. If ``mbist_mode`` falls during a
-march, the march stops, BUSY clears and DONE stays 0. MBIST_CYCLES counts
-from the ``clk`` cycle in which START takes effect to the cycle in which DONE
-is set.
+the retry word. START clears DONE, FAIL and the failure fields, and sets BUSY.
+A reset of ``clk`` clears the status. If ``mbist_mode`` falls during a march,
+the march stops, BUSY clears and DONE stays 0. A START in the cycle in which
+``mbist_mode`` falls may be ignored, and the status of the last march then
+stays. MBIST_CYCLES counts from the ``clk`` cycle in which START takes effect
+to the cycle in which DONE is set.
 
 The simulation model of ``fakeram_256x128`` takes a stuck bit from plusargs:
 ``+mbist_fault_link=N +mbist_fault_macro=K +mbist_fault_addr=A
@@ -564,12 +650,18 @@ cycles). Either may be asserted alone, from any state, at any time.
      - ports held
    * - ``rst_n`` alone
      - links (a link reset: the PHY retrains), switch owners, event
-       counters, MBIST state and status
-     - configuration registers, SCRATCH
+       counters, MBIST state and status. The counters and MBIST status read
+       0 from cycle f + 5
+     - configuration registers, SCRATCH, a START written during the reset
+       (see MBIST)
      - ``txl_ready``, ``phy_tx_valid``, ``fab_valid`` low and ``phy_rx``
-       ignored from cycle f + 5 through cycle r + 4
+       ignored from cycle f + 5 through cycle r + 4. A half whose first beat
+       was on its fabric port in cycle f + 4 gets its second beat, with
+       ``fab_last`` high, in cycle f + 5
    * - ``axi_rst_n`` alone
-     - AXI slave, configuration registers and SCRATCH to their reset values
+     - AXI slave, configuration registers and SCRATCH to their reset values.
+       A write accepted but not yet answered when ``axi_rst_n`` is sampled
+       low may or may not take effect
      - links, counters, MBIST
      - ``s_axi_awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``
        low from the first ``clk_axi`` cycle after an edge that samples
