@@ -34,6 +34,7 @@ module link_pair_tb;
   logic [LINKS-1:0][287:0] rdret_out;
   logic [LINKS-1:0][3:0]   mbist_fail;
   logic [LINKS-1:0][7:0]   scan_out;
+  logic [LINKS-1:0]        cfg_enable;
 
   logic [3:0][511:0] fab_data;
   logic [3:0]        fab_valid;
@@ -61,7 +62,7 @@ module link_pair_tb;
       .dlv_stack          (dlv_stack[k]),
       .dlv_req            (dlv_req[k]),
       .dlv_grant          (dlv_grant[k]),
-      .cfg_enable         (1'b1),
+      .cfg_enable         (cfg_enable[k]),
       .cfg_ack_interval   (ack_interval[k]),
       .cfg_replay_timeout (replay_timeout[k]),
       .evt_crc_error      (evt_crc_error[k]),
@@ -113,6 +114,8 @@ module link_pair_tb;
   int  failures;
   logic [LINKS-1:0] corrupt_next;
   logic [LINKS-1:0] sending;
+  int  stack_flip_seq [LINKS];
+  int  stack_flip_pct [LINKS];
 
   function automatic logic stack_of(int k, int n);
     case (mode)
@@ -155,15 +158,74 @@ module link_pair_tb;
     return mask;
   endfunction
 
-  // channel: link k receives what link k ^ 2 sends
+  // flits made by the bench, for a receiver that must only drop them
+  function automatic logic [15:0] crc16(logic [15:0] seed, logic [511:0] data, int bits);
+    logic [15:0] state;
+    logic        feedback;
+    state = seed;
+    for (int k = 0; k < bits / 8; k++) begin
+      for (int j = 7; j >= 0; j--) begin
+        feedback = state[15] ^ data[8 * k + j];
+        state = {state[14:0], 1'b0} ^ (feedback ? 16'h8BB7 : 16'h0000);
+      end
+    end
+    return state;
+  endfunction
+
+  function automatic logic [511:0] made_beat(int k, int n, logic [7:0] seq, int b);
+    logic [3:0][511:0] beats;
+    for (int i = 0; i < 4; i++) begin
+      beats[i] = payload(k, n, i);
+    end
+    beats[0][0]     = 1'b1;
+    beats[0][1]     = 1'b0;
+    beats[0][2]     = 1'b0;
+    beats[0][15:8]  = seq;
+    beats[0][23:16] = 8'hFF;
+    beats[1][511:496] = crc16(crc16(16'hFFFF, beats[0], 512), beats[1], 496);
+    beats[3][511:496] = crc16(crc16({8'h01, seq}, beats[2], 512), beats[3], 496);
+    return beats[b];
+  endfunction
+
+  logic [LINKS-1:0]        inject_request;
+  logic [LINKS-1:0]        inject;
+  logic [LINKS-1:0][511:0] inject_data;
+  int                      inject_first_seq;
+  int                      inject_seqs;
+  int                      inject_beats [LINKS];
+
+  always @(posedge clk) begin
+    for (int k = 0; k < LINKS; k++) begin
+      if (rst_n && inject[k]) begin
+        inject_beats[k]++;
+      end
+    end
+  end
+
+  // the request is taken here, so a flit starts with its beat 0
+  always @(negedge clk) begin
+    for (int k = 0; k < LINKS; k++) begin
+      inject[k] = inject_request[k];
+      if (inject[k]) begin
+        int n;
+        n = inject_beats[k] / 4;
+        inject_data[k] = made_beat(k ^ 2, n, 8'(inject_first_seq + n % inject_seqs), inject_beats[k] % 4);
+      end
+    end
+  end
+
+  // channel: link k receives what link k ^ 2 sends, or the bench's flits
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
-      phy_rx_valid[k] = phy_tx_valid[k ^ 2];
+      phy_rx_valid[k] = inject[k] || phy_tx_valid[k ^ 2];
     end
   end
 
   logic [LINKS-1:0][511:0] flip;
+  int rx_count [LINKS];
 
+  // the stack bit of a data flit flips on the wire, so it names the other
+  // stack and fails its crc
   always @(negedge clk) begin
     for (int k = 0; k < LINKS; k++) begin
       flip[k] = '0;
@@ -171,12 +233,20 @@ module link_pair_tb;
         flip[k][$urandom_range(511)] = 1'b1;
         corrupt_next[k] = 1'b0;
       end
+      if (phy_tx_valid[k ^ 2] && rx_count[k] % 4 == 0 && phy_tx_data[k ^ 2][0]) begin
+        if (int'(phy_tx_data[k ^ 2][15:8]) == stack_flip_seq[k]) begin
+          flip[k][2] = 1'b1;
+          stack_flip_seq[k] = -1;
+        end else if (stack_flip_pct[k] > 0 && $urandom_range(99) < stack_flip_pct[k]) begin
+          flip[k][2] = 1'b1;
+        end
+      end
     end
   end
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
-      phy_rx_data[k] = phy_tx_data[k ^ 2] ^ flip[k];
+      phy_rx_data[k] = inject[k] ? inject_data[k] : phy_tx_data[k ^ 2] ^ flip[k];
     end
   end
 
@@ -283,9 +353,13 @@ module link_pair_tb;
   end
 
   // cycle stamps, taken from the values of the cycle that ends at this edge
-  int rx_count [LINKS];
   logic [LINKS-1:0][1:0] rx_head;
+  logic [LINKS-1:0][7:0] rx_seq;
   int half0_end [LINKS];
+  int seq_end [LINKS][256];
+  int fastest [LINKS];
+  int slowest [LINKS];
+  int stack_requests [LINKS][2];
   int nak_end [LINKS];
   int ctrl_end [LINKS];
   int accept_first [LINKS];
@@ -307,13 +381,20 @@ module link_pair_tb;
         nak_end[k] = -1;
         ctrl_end[k] = -1;
         ready_rise[k] = -1;
+        fastest[k] = 1000;
+        slowest[k] = -1;
+        stack_requests[k] = '{0, 0};
       end else begin
         if (phy_rx_valid[k]) begin
           if (rx_count[k] % 4 == 0) begin
             rx_head[k] = phy_rx_data[k][1:0];
+            rx_seq[k]  = phy_rx_data[k][15:8];
           end
           if (rx_count[k] % 4 == 1) begin
-            if (rx_head[k] == 2'b01) half0_end[k] = cycle;
+            if (rx_head[k] == 2'b01) begin
+              half0_end[k] = cycle;
+              seq_end[k][rx_seq[k]] = cycle;
+            end
             if (rx_head[k] == 2'b10) begin
               nak_end[k] = cycle;
               tx_after_nak[k] = -1;
@@ -326,12 +407,23 @@ module link_pair_tb;
         if (phy_tx_valid[k] && tx_first[k] < 0) tx_first[k] = cycle;
         if (phy_tx_valid[k] && nak_end[k] >= 0 && tx_after_nak[k] < 0) tx_after_nak[k] = cycle;
         if (txl_ready[k] && !ready_before[k]) ready_rise[k] = cycle;
+        stack_requests[k][0] += int'(dlv_req[k][0]);
+        stack_requests[k][1] += int'(dlv_req[k][1]);
       end
       ready_before[k] = txl_ready[k];
     end
     for (int s = 0; s < 4; s++) begin
       if (rst_n && fab_valid[s] && !fab_last[s] && fab_first[(s / 2) * 2 + int'(fab_link[s])] < 0) begin
         fab_first[(s / 2) * 2 + int'(fab_link[s])] = cycle;
+      end
+      // release time of every half 0, from the last receipt of its seq
+      if (rst_n && fab_valid[s] && !fab_last[s] && !fab_half[s]) begin
+        int dest;
+        int wait_cycles;
+        dest = (s / 2) * 2 + int'(fab_link[s]);
+        wait_cycles = cycle - seq_end[dest][fab_data[s][15:8]];
+        if (wait_cycles < fastest[dest]) fastest[dest] = wait_cycles;
+        if (wait_cycles > slowest[dest]) slowest[dest] = wait_cycles;
       end
     end
     cycle++;
@@ -352,7 +444,13 @@ module link_pair_tb;
       delivered_beats[k] = 0;
       ack_interval[k] = 8'd8;
       replay_timeout[k] = 16'h400;
+      stack_flip_seq[k] = -1;
+      stack_flip_pct[k] = 0;
+      inject_beats[k] = 0;
     end
+    cfg_enable = '1;
+    inject_request = '0;
+    inject = '0;
     in_half = '0;
     repeat (16) @(posedge clk);
     #0.1 rst_n = 1'b1;
@@ -501,6 +599,162 @@ module link_pair_tb;
     end
   endtask
 
+  task automatic expect_above(string what, int seen, int floor);
+    if (seen <= floor) begin
+      $display("BENCH FAIL %s: %0d, expected above %0d", what, seen, floor);
+      failures++;
+    end else begin
+      $display("%s: %0d", what, seen);
+    end
+  endtask
+
+  // link 2 on stack 0 beside link 3, whose halves are never released
+  task automatic clean_link_checks(string what, int start_cycle, int done_cycle, int min_rate);
+    expect_equal($sformatf("%s link 2 flits delivered", what), got[2], flits);
+    expect_equal($sformatf("%s link 2 fastest half 0 release", what), fastest[2], 5);
+    expect_equal($sformatf("%s link 2 slowest half 0 release", what), slowest[2], 5);
+    expect_equal($sformatf("%s link 2 naks sent", what), naks[2], 0);
+    expect_equal($sformatf("%s link 0 replays", what), replays[0], 0);
+    expect_equal($sformatf("%s link 3 cycles requesting stack 0", what), stack_requests[3][0], 0);
+    if (flits * 400 / (done_cycle - start_cycle) < min_rate) begin
+      $display("BENCH FAIL %s link 2 at %0d beats per 100 cycles", what, flits * 400 / (done_cycle - start_cycle));
+      failures++;
+    end
+  endtask
+
+  task automatic run_until_delivered(int links, output int done_cycle);
+    done_cycle = -1;
+    for (int i = 0; i < flits * 200 + 5000; i++) begin
+      @(posedge clk);
+      if (got[2] == flits && done_cycle < 0) begin
+        done_cycle = cycle;
+      end
+      if (got[2] == flits && (links == 1 || got[3] == flits)) begin
+        break;
+      end
+    end
+  endtask
+
+  // link 3 sees its half 0s with the stack bit flipped on the wire
+  task automatic badstack_test();
+    int start_cycle;
+    int done_cycle;
+    mode = 0;
+    offer_pct = 100;
+    error_per_mille = 0;
+    flits = 40;
+    reset_all();
+    stack_flip_seq[3] = 2;
+    sending = 4'b0011;
+    start_cycle = cycle;
+    run_until_delivered(2, done_cycle);
+    clean_link_checks("one flip", start_cycle, done_cycle, 0);
+    expect_equal("one flip link 3 flits delivered", got[3], flits);
+    expect_equal("one flip link 3 crc errors", crc_errors[3], 1);
+
+    flits = 600;
+    reset_all();
+    stack_flip_pct[3] = 30;
+    sending = 4'b0011;
+    start_cycle = cycle;
+    run_until_delivered(2, done_cycle);
+    stack_flip_pct[3] = 0;
+    clean_link_checks("30 percent", start_cycle, done_cycle, 95);
+    expect_equal("30 percent link 3 flits delivered", got[3], flits);
+    expect_above("30 percent link 3 crc errors", crc_errors[3], 100);
+  endtask
+
+  // link 3 receives only flits with good crcs below or above its expected seq
+  task automatic dropped_test(bit duplicates);
+    int start_cycle;
+    int done_cycle;
+    mode = 0;
+    offer_pct = 100;
+    error_per_mille = 0;
+    flits = 600;
+    reset_all();
+    inject_first_seq = duplicates ? 128 : 1;
+    inject_seqs = duplicates ? 128 : 127;
+    sending = 4'b0001;
+    inject_request[3] = 1'b1;
+    start_cycle = cycle;
+    run_until_delivered(1, done_cycle);
+    inject_request[3] = 1'b0;
+    clean_link_checks(duplicates ? "duplicates" : "gaps", start_cycle, done_cycle, 95);
+    expect_above("flits sent to link 3", inject_beats[3] / 4, 500);
+    expect_equal("link 3 flits delivered", got[3], 0);
+    expect_equal("link 3 crc errors", crc_errors[3], 0);
+    if (duplicates) begin
+      expect_equal("link 3 naks sent", naks[3], 0);
+    end else begin
+      expect_above("link 3 naks sent", naks[3], 0);
+    end
+  endtask
+
+  // link 0 disabled while its phy stays up and link 2 goes on sending
+  task automatic reenable_test();
+    int active_cycles;
+    int rx_beats;
+    int crc_seen;
+    int delivered;
+    mode = 0;
+    offer_pct = 100;
+    error_per_mille = 0;
+    flits = 1000;
+    reset_all();
+    sending = 4'b0101;
+    repeat (200) @(posedge clk);
+    expect_above("link 0 flits delivered before the hold", got[0], 10);
+    expect_above("link 2 flits delivered before the hold", got[2], 10);
+
+    @(negedge clk);
+    cfg_enable[0] = 1'b0;
+    repeat (50) @(posedge clk);
+    expect_equal("link 0 active while disabled", int'(status_active[0]), 0);
+
+    @(negedge clk);
+    cfg_enable[0] = 1'b1;
+    active_cycles = 0;
+    rx_beats = 0;
+    crc_seen = crc_errors[0];
+    delivered = delivered_beats[0];
+    repeat (150) begin
+      @(posedge clk);
+      active_cycles += int'(status_active[0] || txl_ready[0] || phy_tx_valid[0]);
+      rx_beats += int'(phy_rx_valid[0]);
+    end
+    expect_above("link 0 beats arriving after enable", rx_beats, 100);
+    expect_equal("link 0 cycles active after enable", active_cycles, 0);
+    expect_equal("link 0 crc errors after enable", crc_errors[0] - crc_seen, 0);
+    expect_equal("link 0 beats delivered after enable", delivered_beats[0] - delivered, 0);
+
+    // retrain both ends, then a fresh session
+    @(negedge clk);
+    link_up[0] = 1'b0;
+    link_up[2] = 1'b0;
+    repeat (8) @(posedge clk);
+    for (int k = 0; k < LINKS; k += 2) begin
+      sent[k] = 0;
+      beat[k] = 0;
+      got[k] = 0;
+      got_half[k] = 0;
+      crc_errors[k] = 0;
+      naks[k] = 0;
+    end
+    flits = 100;
+    @(negedge clk);
+    link_up[0] = 1'b1;
+    link_up[2] = 1'b1;
+    for (int i = 0; i < 5000 && !(got[0] == flits && got[2] == flits); i++) begin
+      @(posedge clk);
+    end
+    expect_equal("link 0 active after retrain", int'(status_active[0]), 1);
+    expect_equal("link 0 flits delivered after retrain", got[0], flits);
+    expect_equal("link 2 flits delivered after retrain", got[2], flits);
+    expect_equal("link 0 crc errors after retrain", crc_errors[0], 0);
+    expect_equal("link 2 crc errors after retrain", crc_errors[2], 0);
+  endtask
+
   initial begin
     string test;
     link_up = '1;
@@ -523,6 +777,10 @@ module link_pair_tb;
           ack_test(300, offset);
         end
       end
+      "badstack":   badstack_test();
+      "duplicates": dropped_test(1'b1);
+      "gaps":       dropped_test(1'b0);
+      "reenable":   reenable_test();
       default:    failures++;
     endcase
     if (failures == 0) begin

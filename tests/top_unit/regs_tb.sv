@@ -41,6 +41,7 @@ module regs_tb;
   logic [7:0][7:0]  cfg_ack_interval;
   logic [7:0][15:0] cfg_replay_timeout;
   logic             mbist_start;
+  logic             mbist_start_taken = 1'b0;
   logic [7:0][2:0]  counter_clear;
 
   logic             mbist_busy = 1'b0;
@@ -108,12 +109,19 @@ module regs_tb;
 
   int failures = 0;
   int axi_cycle = 0;
-  int mbist_pulses = 0;
+  int mbist_requests = 0;
   int read_latency = -1;
+  logic mbist_start_before = 1'b0;
 
   always @(posedge clk_axi) begin
     axi_cycle++;
-    mbist_pulses += int'(mbist_start);
+    mbist_requests += int'(mbist_start && !mbist_start_before);
+    mbist_start_before = mbist_start;
+  end
+
+  // sequencer side of the start handshake
+  always @(posedge clk) begin
+    mbist_start_taken <= rst_n_middle && mbist_start;
   end
 
   task automatic check(string what, logic [31:0] seen, logic [31:0] wanted);
@@ -364,12 +372,13 @@ module regs_tb;
     expect_reg(link_reg(CRC_ERRORS, 2), 32'd2);
     expect_reg(link_reg(REPLAYS, 2), 32'd1);
 
-    // memory-test start, one clk_axi pulse per write with bit 0 set
-    mbist_pulses = 0;
+    // memory-test start, one request per write with bit 0 set
+    mbist_requests = 0;
     write_reg(MBIST_CTRL, 32'd1, 4'b0000);
     write_reg(MBIST_CTRL, 32'd0, 4'b1111);
     repeat (3) axi_step();
-    check("mbist_start pulses", 32'(mbist_pulses), 32'd1);
+    check("mbist_start requests", 32'(mbist_requests), 32'd1);
+    check("mbist_start after the requests", 32'(mbist_start), 32'd0);
 
     // a read waiting for rready keeps its data
     s_axi_araddr  = SCRATCH;

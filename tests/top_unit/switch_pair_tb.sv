@@ -199,6 +199,55 @@ module switch_pair_tb;
     end
   endtask
 
+  // rst_n falls with a first beat or a last beat on port 0; a half whose first
+  // beat is on a port still gets its second beat, and nothing else follows
+  task automatic reset_during_half(bit on_first);
+    bit           cut [2];
+    logic [511:0] second_data [2];
+    bit           second_half [2];
+    bit           second_link [2];
+    int           late_beats;
+    run_pattern(SPLIT, 40, 36, 36);
+    while (!(fab_valid[0] && fab_last[0] == !on_first)) begin
+      @(negedge clk);
+    end
+    for (int s = 0; s < 2; s++) begin
+      cut[s] = fab_valid[s] && !fab_last[s];
+      for (int l = 0; l < 2; l++) begin
+        if (dlv_valid[l] && dlv_stack[l] == s[0]) begin
+          second_data[s] = dlv_data[l];
+          second_half[s] = dlv_half[l];
+          second_link[s] = l[0];
+        end
+      end
+    end
+    rst_n = 1'b0;
+
+    @(negedge clk);
+    for (int s = 0; s < 2; s++) begin
+      if (cut[s] && !(fab_valid[s] === 1'b1 && fab_last[s] === 1'b1 && fab_data[s] === second_data[s]
+                       && fab_half[s] === second_half[s] && fab_link[s] === second_link[s])) begin
+        $display("second beat missing at %0t on stack %0d after rst_n fell", $time, s);
+        errors++;
+      end
+      if (!cut[s] && fab_valid[s] !== 1'b0) begin
+        $display("beat at %0t on stack %0d after rst_n fell between halves", $time, s);
+        errors++;
+      end
+    end
+    late_beats = 0;
+    repeat (15) begin
+      @(negedge clk);
+      late_beats += int'(fab_valid[0]) + int'(fab_valid[1]);
+    end
+    $display("reset on a %0s beat: second beats %0d %0d, later beats %0d", on_first ? "first" : "last",
+             cut[0], cut[1], late_beats);
+    if (late_beats != 0) begin
+      $display("fab_valid high during reset after the cut halves ended");
+      errors++;
+    end
+  endtask
+
   initial begin
     errors = 0;
     // a link request lags its half by two cycles after reset
@@ -209,6 +258,8 @@ module switch_pair_tb;
     if (port_beats[0] + port_beats[1] == 0) begin
       errors++;
     end
+    reset_during_half(1'b1);
+    reset_during_half(1'b0);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
