@@ -26,6 +26,9 @@ import sys
 
 SIDES = ("west", "east", "north", "south")
 
+# obstructions narrower than this end in a line end (the kit's M4 to M7)
+EOL_WIDTH = 0.05
+
 
 def fail(message):
     sys.stderr.write(f"abstract.py: {message}\n")
@@ -181,6 +184,27 @@ def def_shapes(path, layers, widths, vias):
     return shapes
 
 
+def notch_box(side, pin, depth):
+    """The box of the given depth beyond a pin's inner end, away from its edge."""
+    x0, y0, x1, y1 = pin
+    return {
+        "west": (x1, y0, x1 + depth, y1),
+        "east": (x0 - depth, y0, x0, y1),
+        "south": (x0, y1, x1, y1 + depth),
+        "north": (x0, y0 - depth, x1, y0),
+    }[side]
+
+
+def cut(rect, box):
+    """The parts of a rectangle outside a box."""
+    if not overlaps(rect, box):
+        return [rect]
+    x0, y0, x1, y1 = rect
+    bx0, by0, bx1, by1 = max(x0, box[0]), max(y0, box[1]), min(x1, box[2]), min(y1, box[3])
+    parts = [(x0, y0, x1, by0), (x0, by1, x1, y1), (x0, by0, bx0, by1), (bx1, by0, x1, by1)]
+    return [r for r in parts if r[2] - r[0] > 1e-6 and r[3] - r[1] > 1e-6]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--lef", required=True)
@@ -189,6 +213,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--edge", action="append", default=[], help="LAYER:SIDE, a strip to open")
     parser.add_argument("--solid", action="append", default=[], help="LAYER:TOP, obstructed from the south edge up to TOP um")
+    parser.add_argument("--notch", type=float, default=0.06, help="um left open beyond a pin's inner end in a strip of the pin's width")
     args = parser.parse_args()
     edges = [tuple(edge.split(":")) for edge in (args.edge or ["M6:west", "M6:east", "M5:north"])]
     for layer, side in edges:
@@ -242,7 +267,24 @@ def main():
     missing = set(solids) - {layer for _, layer, _ in blocks}
     if missing:
         fail(f"--solid names {sorted(missing)}, which have no obstructions")
-    removed = kept = added = 0
+    # The layout tool can fill the gap between a pin's inner end and an
+    # obstruction further in with a strip of the pin's width. Seen from the
+    # top, that strip's line end touches the pin, a shape of a net, which the
+    # top's routing check fails as an end-of-line keep-out. Where no metal of
+    # another net lies there, the first part of such a strip is left out of
+    # the obstructions: the gap is too short for any other wire.
+    notches = {}
+    for (layer, side), depth in strips.items():
+        box = strip_box(side, depth, width, height)
+        for name, rects in pins.items():
+            for pin_layer, r in rects:
+                if pin_layer != layer or not inside(tuple(r), box):
+                    continue
+                notch = notch_box(side, tuple(r), args.notch)
+                if not any(net != name and l == layer and overlaps(notch, m) for net, l, m in metal):
+                    notches.setdefault(layer, []).append((side, notch))
+
+    removed = kept = added = notched = 0
     out_blocks = []
     for header, layer, rects in blocks:
         lines = []
@@ -255,6 +297,14 @@ def main():
                 if strip_layer != layer:
                     continue
                 pieces = [p for p in (clip_out(p, side, depth, width, height) for p in pieces) if p]
+            for side, notch in notches.get(layer, []):
+                cut_pieces = []
+                for p in pieces:
+                    across = p[2] - p[0] if side in ("north", "south") else p[3] - p[1]
+                    cut_pieces.extend(cut(p, notch) if across < EOL_WIDTH else [p])
+                if cut_pieces != pieces:
+                    notched += 1
+                pieces = cut_pieces
             if pieces != [r]:
                 removed += 1
             for p in pieces:
@@ -284,7 +334,8 @@ def main():
         print(f"strip {layer} {side}: {depth:.3f} um deep")
     for layer, top in sorted(solids.items()):
         print(f"solid {layer}: obstructed up to {top:.3f} um outside the strips")
-    print(f"obstructions: {removed} clipped, {kept} written, {added} added for metal in the strips")
+    print(f"obstructions: {removed} clipped, {kept} written, {added} added for metal in the strips, "
+          f"{notched} opened at pins' inner ends")
 
 
 if __name__ == "__main__":

@@ -95,3 +95,39 @@ def test_solid_outside_the_height_fails(tmp_path):
     result, _ = run(tmp_path, extra=["--edge", "M6:west", "--solid", "M6:99"])
     assert result.returncode == 1
     assert "outside the partition's height" in result.stderr
+
+
+def with_stub(tmp_path, stub):
+    """block.lef with one more M5 obstruction, as the layout tool fills a gap."""
+    text = (CASES / "block.lef").read_text()
+    path = tmp_path / "stub.lef"
+    path.write_text(text.replace("     RECT  2.5 1.25 3.125 6.875 ;\n", "     RECT  2.5 1.25 3.125 6.875 ;\n     RECT  %s ;\n" % stub))
+    return path
+
+
+def test_strip_below_a_pin_opened(tmp_path):
+    # a strip of the pin's width from an obstruction up to out's inner end
+    lef = with_stub(tmp_path, "5.988 7 6.012 7.5")
+    result, out = run(tmp_path, lef=str(lef), extra=["--edge", "M5:north"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert ["5.988", "7", "6.012", "7.44"] in obstructions(out)["M5"]
+    assert "1 opened at pins' inner ends" in result.stdout
+
+
+def test_wide_obstruction_below_a_pin_kept(tmp_path):
+    lef = with_stub(tmp_path, "5.5 7 6.5 7.5")
+    result, out = run(tmp_path, lef=str(lef), extra=["--edge", "M5:north"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert ["5.5", "7", "6.5", "7.5"] in obstructions(out)["M5"]
+    assert "0 opened" in result.stdout
+
+
+def test_strip_over_another_net_kept(tmp_path):
+    # the wire below the pin belongs to another net, so the strip is real metal
+    lef = with_stub(tmp_path, "5.988 7 6.012 7.5")
+    bad = tmp_path / "other.def"
+    bad.write_text((CASES / "block.def").read_text().replace("+ ROUTED M5 ( 6000 7988 ) ( * 6000 )", "+ ROUTED M5 ( 6000 7440 ) ( * 6000 )").replace("- out ", "- other_net "))
+    result, out = run(tmp_path, lef=str(lef), def_name=str(bad), extra=["--edge", "M5:north"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert ["5.988", "7", "6.012", "7.5"] in obstructions(out)["M5"]
+    assert "0 opened" in result.stdout
