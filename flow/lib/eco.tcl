@@ -211,12 +211,14 @@ proc eco_round {route_options {edits {}}} {
   # 10 % of the slew limit on estimated wires are sized up here, and drivers
   # of pins over it on the routed wires after routing, in a second pass.
   # Each reroute can push neighbouring nets onto longer routes, so the
-  # routed pass runs up to three times, and takes pins within 3 % of the
+  # routed pass runs up to five times, and takes pins within 3 % of the
   # limit: a top whose passes took only pins over it ended with two pins
-  # at 324 ps that the last reroute had pushed over.
+  # at 324 ps that the last reroute had pushed over. A net split halfway
+  # along a 104 um run can fail again at the new buffer's input, and took
+  # four passes to settle.
   size_up_near_limits 0.9 1
   lassign [route_changes $before $route_options] touched routed after
-  for {set pass 0} {$pass < 3 && $routed > 0} {incr pass} {
+  for {set pass 0} {$pass < 5 && $routed > 0} {incr pass} {
     remove_fillers
     set again [cell_places]
     global_route -start_incremental
