@@ -201,8 +201,14 @@ proc eco_round {route_options {edits {}}} {
   global_route -start_incremental
   uplevel #0 $edits
   repair_timing -setup -skip_pin_swap -few_cells
-  if {[worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin 0 -skip_pin_swap
+
+  # The chains' leaf nets and the slew passes are routed after this repair,
+  # and on the top of 43e384e that moved pair 1's registers far enough to
+  # leave one scan path from the middle group at -6.1 ps at FF. Hold is
+  # therefore repaired to 10 ps, the shift seen on pair 1 in the earlier
+  # runs.
+  if {[worst_slack -min] < 10} {
+    repair_timing -hold -hold_margin 10 -skip_pin_swap
   }
 
   # Sign-off's parasitics do not cover the nets of cells added here, and
