@@ -150,11 +150,11 @@ partition's flow tables it for each corner (``d2d_link_<corner>.insertion_table`
 174 ps at SS and 112 ps at FF behind an ideal pin, about 196 and 124 ps at
 the 100 ps of transition that the tap nets give), and the top's registers
 under each tap are aimed at each pin's arrival plus the insertion at its own
-transition. On run 4 of the run record "Clock correlation and alignment",
-on sign-off's parasitics, the taps see the clock at 310 to 314 ps at SS and
-198 to 201 ps at FF, the partition pins at 331 to 343 ps and 216 to 226 ps,
-and the top's registers at a mean of 536 to 559 ps at SS by pair. The hand-off
-views are those of the last release run until the next one. The register block's ``clk_axi`` comes from its clock gate
+transition. On the layout of release 1.4, on sign-off's parasitics, the
+taps see the clock at 313 to 318 ps at SS and 228 to 232 ps at FF, the partition
+pins at 344 to 354 ps and 258 to 269 ps, and the top's registers at a mean of
+557 to 581 ps at SS by pair. The hand-off views are those of the last release
+run until the next one. The register block's ``clk_axi`` comes from its clock gate
 behind the middle tap, as do three gates of the same cell that stay open in
 every mode for the registers beside it. ``clk_axi`` has the edges 1, 2 and 5
 of ``clk``: it is high for one ``clk`` phase in each of its periods. ``clk_axi_en`` must be driven high in
@@ -293,10 +293,9 @@ as they are.
 Pending items
 -------------
 
-The items below are open, each with its figure from run 4 of the run record
-"Clock correlation and alignment" (d81a485), which had no whole sign-off
-run; release 1.3 (d2972d6) is not signed off. The rows of
-``signoff/pending`` hold the same figures.
+The items below are open, each with its figure from release 1.4 (2865809,
+run record "RTL mends and release 1.4"). The rows of ``signoff/pending``
+hold the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -304,21 +303,15 @@ run; release 1.3 (d2972d6) is not signed off. The rows of
    * - item
      - figure
      - cause
-   * - partition setup
-     - +14.3 ps at SS against the target of +28 ps
-     - ``rdret_in`` into its pass-through register
-   * - partition hold and delay cells
-     - 3,434 against 3,000
-     - with the 25 ps input margin the repair moved from the ports to after
-       the input logic, for no cause yet found
    * - top cell area and hold cells
-     - 5,903.5 um2 against 5,650; 10,870 hold and delay cells against 8,000
+     - 5,858.4 um2 against 5,650; 11,759 hold and delay cells
+       against 8,000
      - the ``fab*`` ports and the strip's ``phy*_tx_*`` outputs share no
        clock path with their reference and pay both derates on a clock
-       latency of about 330 ps at FF
-   * - placed cells, die
-     - 336,139 against 335,000
-     - the hold and delay cells above
+       latency of about 330 ps at FF, and the ECO repairs hold to 10 ps
+   * - clock alignment of pairs 1 to 3, flat
+     - +27.5 to +34.0 ps at SS against 20 ps; +15.6 to +21.8 ps at FF against 10 ps
+     - the chains are fitted before the ECO's reroute
    * - partition budgets
      - all but the phy's 23 ps looser than derived
      - not derived again on the trunk

@@ -296,3 +296,48 @@ paths, causes and fixes.
      -
      -
      - 5,904 um2 (10,870 hold and delay cells)
+   * - 18
+     - d2d_top
+     - 83e9865 to the ECO: stopped on two pins at 324 ps
+     - +1.6 ps (flow, before the ECO)
+     - 0
+     - +3.2 ps (flow)
+     -
+     - 0
+     -
+   * - 18
+     - d2d_top
+     - a5d4600 to sign-off: routing fails, 16 end-of-line markers at ``scan_out[7]``
+     - +13.5 ps
+     - 0
+     - +7.4 ps
+     -
+     - 0 (flow's router)
+     - 5,793 um2
+   * - 18
+     - d2d_top
+     - f1dd3dd to sign-off: slack fails, one scan path at -6.1 ps hold at FF
+     - +12.4 ps
+     - 0
+     - -6.1 ps
+     -
+     - 0 (flow's router)
+     - 5,696 um2 (8,808 hold and delay cells)
+   * - 18
+     - d2d_link
+     - release 1.4, sign-off under ``--release``: SIGNOFF PASS
+     - +40.8 ps
+     - 0
+     - +8.5 ps
+     -
+     - 0
+     - 5,359 um2 (2,666 hold and delay cells)
+   * - 18
+     - d2d_top
+     - release 1.4 (2865809), sign-off under ``--record``
+     - +6.6 ps
+     - 0
+     - +14.2 ps
+     -
+     - 0
+     - 5,858 um2 (11,759 hold and delay cells)
