@@ -110,9 +110,9 @@ Results
 .. code-block:: text
 
    SIGNOFF PASS d2d_link: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   d2d_top (--record): 21 checks passed, none failed, when this record was
-   written; routing, clocks, exceptions, constrained, sdc, levels and goals
-   still running (the goals check fails on the cell area, pending)
+   d2d_top (--record): 22 checks passed (routing among them), none failed,
+   when this record was written; clocks, exceptions, constrained, sdc,
+   levels and goals still running (the goals check fails on the cell area, pending)
 
 The partition's run under ``--release`` compared its figures with the row
 that a run of its own with ``--record`` had written on the same layout

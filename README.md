@@ -47,10 +47,10 @@ off at both levels) stand beside it. The documents are in `doc/`.
 
 **Release 1.4 is not signed off.** The partition gave
 `SIGNOFF PASS d2d_link: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`
-under `--release`. At the top, the top's sign-off under `--record` had passed 21 checks with none
+under `--release`. The top's sign-off under `--record` had passed 22 checks with none
 failed (size, structure, equiv, design, rtl, bench, crossings, coverage,
 gatesim, grid, placement, macros, parasitics, mutants, electrical, corners,
-slack, power, lvs, drc, ir) when this was committed; routing, clocks,
+slack, power, lvs, drc, ir, routing) when this was committed; clocks,
 exceptions, constrained, sdc, levels and goals were still running, and its
 goals check fails on cell area: its cell area of
 5,858.4 um2 is over the 5,650 um2 goal and listed in `signoff/pending`, and
@@ -165,8 +165,8 @@ Open:
 
 Release 1.4 is commit 2865809. Its `make -j2 signoff` in a clean checkout
 gave SIGNOFF PASS at the partition under `--release` and, at the top under `--record`,
-21 checks passed with routing, clocks, exceptions, constrained, sdc,
-levels and goals still running at landing; it is not signed off. The partition's run in the
+22 checks passed, routing among them, with clocks, exceptions,
+constrained, sdc, levels and goals still running at landing; it is not signed off. The partition's run in the
 first attempt stopped at once (`--record` and `--release` together are
 refused) and was run with `--record` alone to write its row. Two top
 layouts stopped at the ECO's slew check, one sign-off failed routing on the
