@@ -164,10 +164,11 @@ AXI master's clock. ``rst_n`` must be held low for 16 ``clk`` cycles and
 from a ``rst_n`` reset until it has retrained, and must keep it low while
 ``mbist_mode`` is high.
 
-Software that clears LINK_CFG.ENABLE on a trained link must have the PHY
-retrain the link (``phy_link_up`` low, then high) before the link is active
-again, because the far end goes on with its own session. This holds also
-after ``axi_rst_n`` alone, which returns ENABLE to its reset value 1.
+Software that clears LINK_CFG.ENABLE on a trained link sets it to 1 again
+before ``phy_link_up`` rises from a retrain: a link whose PHY is up while
+ENABLE is 0 waits for the next retrain, because the far end goes on with its
+own session. This holds also after ``axi_rst_n`` alone, which returns ENABLE
+to its reset value 1.
 
 Test
 ----

@@ -390,8 +390,9 @@ request, ``txl_ready`` and ``phy_tx_valid`` through logic, and
 
 ``phy_link_up`` and ``phy_rx_valid`` are now plain flops beside their pins,
 reset by ``rst_n``, and ``cfg_enable`` with ``mbist_mode`` is registered beside
-them. The link is active when both registers are high, in the same cycle as
-the former link register. The beat register captures ``phy_rx_data`` every
+them. The link is active when both registers are high and it waits for no
+retrain (interface specification, Link clear), in the same cycle as the former
+link register. The beat register captures ``phy_rx_data`` every
 cycle with no enable, and the registered pair qualifies the beat at the beat
 register's output, one stage after the pins, so the beat of the first cycle
 of link-up is still taken and no cycle is added: the bench measures a release

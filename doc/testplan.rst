@@ -89,8 +89,8 @@ Resets
        old count or, cleared, 0. After
        ``rst_n`` alone the written ENABLE 0 holds in the link
        (LINK_STATUS inactive after the PHY retrains); after ``axi_rst_n``
-       LINK_CFG is 0x801 and the link is active, whether or not the write
-       got through. Counters match the far end's after every case
+       LINK_CFG is 0x801 and the link is active once the PHY has retrained,
+       whether or not the write got through. Counters match the far end's after every case
    * - the march and ``rst_n`` or ``axi_rst_n``
      - ``resets``
      - MBIST_STATUS kept by ``axi_rst_n``, cleared by ``rst_n``
