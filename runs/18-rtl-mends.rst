@@ -110,15 +110,45 @@ Results
 .. code-block:: text
 
    SIGNOFF PASS d2d_link: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   d2d_top (--record): 22 checks passed (routing among them), none failed,
-   when this record was written; clocks, exceptions, constrained, sdc,
-   levels and goals still running (the goals check fails on the cell area, pending)
+   SIGNOFF OPEN d2d_top (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 The partition's run under ``--release`` compared its figures with the row
 that a run of its own with ``--record`` had written on the same layout
-(``--record`` and ``--release`` together are refused). Both checkouts held
+(``--record`` and ``--release`` together are refused). The checkouts held
 no lock beside them, so the lock check had nothing to compare; CI runs it
 on every landing.
+
+The top's whole run under ``--record`` in the release checkout was cut
+before its verdict, with 22 checks passed and clocks, exceptions,
+constrained, sdc, levels and goals still running. It was run again whole
+on the same layout: a clean checkout of a7dca16 (whose design, flow and
+constraint files are those of 2865809) took the release checkout's build
+folder, ``make build/signoff-all/d2d_top.status NUM_THREADS=8
+SIGNOFF_JOBS_TOP=12 SIGNOFF_FLAGS_TOP=--record`` redid no layout stage,
+and the top's run took 2 h 43 min (21:03 to 23:46). Make wrote the
+partition's abstract and insertion tables again, whose rules follow the
+dates of their scripts, and they came out byte for byte the same; the
+partition's run under ``--release`` of 17:13, on the same GDS and RTL, is
+the one that the levels check read. Every check passed but goals, whose
+one open item is the cell area in ``signoff/pending``
+(``runs/excerpts/d2d_top-release-1.4.txt``):
+
+.. code-block:: text
+
+   PASS  exceptions 3 of 3; clocks 32 of 32; constrained 33 of 33; sdc 38 of 38; levels 1 of 1
+   OPEN  goals        7 of 8 items passed
+         fail cell_area_um2: 5858.4 (at most 5650) [open: ...]
+   goals: power_mw 525.07 (at most 530), die_area_um2 2.2598e+05 (at most 2.264e+05)
+   slack setup/func/SS: 0.006641 ns, rst_n to u_clocks.rst_n_early[0]$_DFF_P_/D
+   slack hold/func/FF: 0.014203 ns, u_clocks.rst_n_final[4]$_DFF_P_/QN to u_events.clear_seen[18]$_DFF_P_/SI
+   ir drop/VDD 1.0887 %, drop/VSS 0.82571 %
+
+No check failed on an item that ``signoff/pending`` does not list, so no
+ECO was made on the layout. The run wrote the top's row of
+``runs/signoff.csv``; a run of the partition under ``--record`` on its
+release layout (SIGNOFF PASS, 27 passed, in a checkout of 14602e4) wrote
+the partition's row again, since the row that the first one wrote was not
+kept (``runs/excerpts/d2d_link-record-1.4.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -151,10 +181,14 @@ on every landing.
      - 0 ps
      - +3.6 ps
      - +14.2 ps (-6.1 ps on f1dd3dd)
-   * - top cell area (flow)
+   * - top cell area
      - goal 5,650 um2
      - 5,903.5 um2
      - 5,858.4 um2 (5,696.0 um2 on f1dd3dd)
+   * - die power on the workload at TT
+     - goal 530 mW
+     - not measured
+     - 525.1 mW
    * - top hold and delay cells
      - 8,000
      - 10,870

@@ -334,7 +334,7 @@ paths, causes and fixes.
      - 5,359 um2 (2,666 hold and delay cells)
    * - 18
      - d2d_top
-     - release 1.4 (2865809), sign-off under ``--record``
+     - release 1.4 (2865809), whole sign-off under ``--record``: SIGNOFF OPEN, goals open on the cell area (pending)
      - +6.6 ps
      - 0
      - +14.2 ps

@@ -38,8 +38,11 @@ synthesis by `make -j2 signoff NUM_THREADS=8 SIGNOFF_JOBS_TOP=12
 SIGNOFF_FLAGS_LINK=--release SIGNOFF_FLAGS_TOP=--record` in a checkout
 that started clean at 83e9865 and was brought to 2865809 by the three
 commits that mended the flow on the way, each make call redoing only the
-stages whose inputs changed. The run is recorded in "RTL mends and release
-1.4" in `runs/`, which the table names as "release run". Of what the
+stages whose inputs changed. The top's whole sign-off, cut there before its
+verdict, was run again on the same layout in a clean checkout of a7dca16
+(the design, flow and constraint files of 2865809) that took that build
+folder and redid no layout stage. The runs are recorded in "RTL mends and
+release 1.4" in `runs/`, which the table names as "release run". Of what the
 layout reads, those commits change only the partition's abstract (one
 obstruction strip) and the top's ECO, so the partition's layout is that of
 83e9865. Release 1.3 (d2972d6) and release 1.2 (fb2131e, the last signed
@@ -47,15 +50,12 @@ off at both levels) stand beside it. The documents are in `doc/`.
 
 **Release 1.4 is not signed off.** The partition gave
 `SIGNOFF PASS d2d_link: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`
-under `--release`. The top's sign-off under `--record` had passed 22 checks with none
-failed (size, structure, equiv, design, rtl, bench, crossings, coverage,
-gatesim, grid, placement, macros, parasitics, mutants, electrical, corners,
-slack, power, lvs, drc, ir, routing) when this was committed; clocks,
-exceptions, constrained, sdc, levels and goals were still running, and its
-goals check fails on cell area: its cell area of
-5,858.4 um2 is over the 5,650 um2 goal and listed in `signoff/pending`, and
-only a run with nothing open is signed off. Both
-runs were made in a checkout with no lock beside it, so the lock check had
+under `--release`, and the top gave
+`SIGNOFF OPEN d2d_top (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record`
+under `--record`: every check passed but goals, whose one open item is
+the top's cell area of 5,858.4 um2 over the 5,650 um2 goal, listed in
+`signoff/pending`, and only a run with nothing open is signed off. The
+runs were made in checkouts with no lock beside them, so the lock check had
 nothing to compare there; CI runs it on every landing.
 
 The project's checks were run on the release layouts with `make signoff`'s
@@ -85,7 +85,7 @@ alignment of pairs 1 to 3 (pending).
 | top setup at SS, all modes | 0 ps; target +10 ps | +2.5 ps | -12.8 ps (fails) | +6.6 ps (`rst_n` into its first synchroniser stage; target missed, pending) | release run |
 | top hold, every mode and corner | 0 ps | +0.7 ps | +5.3 ps | +14.2 ps (FF) | release run |
 | top IR drop | at most 1.7% | 1.13% | 1.09% | 1.09% VDD, 0.83% VSS | release run |
-| die power on the workload at TT | goal 530 mW | 543.9 mW | 527.9 mW | the power check passed; figure not read before landing | release run |
+| die power on the workload at TT | goal 530 mW | 543.9 mW | 527.9 mW | 525.1 mW | release run |
 | top cell area | goal 5,650 um2 | 5,849.2 um2 | 6,026.6 um2 | 5,858.4 um2 (goal missed, pending) | release run |
 | top hold and delay cells | target 8,000 | 11,684 | 13,233 | 11,759 of 51,165 placed (target missed, pending) | release run, `hold_chains.py` |
 | placed cells, die | target 335,000 | 374,447 | 345,213 | 331,765 | release run, `hold_chains.py` |
@@ -128,9 +128,9 @@ signoff`, and the correlation of the flow's extraction with sign-off's.
 
 Open:
 
-- release 1.4 is not signed off at the top: its cell area goal is missed
-  (5,858.4 against 5,650 um2), and its sign-off ran under `--record`, since
-  a run that records cannot also be a release run;
+- release 1.4 is not signed off at the top: its sign-off is OPEN on the
+  cell area goal alone (5,858.4 against 5,650 um2), and it ran under
+  `--record`, since a run that records cannot also be a release run;
 - targets missed and listed in `signoff/pending` with their figures and
   what limits them: the top's cell area, hold and delay cells and setup
   target (+6.6 against +10 ps), and the clock alignment of pairs 1 to 3 in
@@ -164,11 +164,14 @@ Open:
 ## Releases
 
 Release 1.4 is commit 2865809. Its `make -j2 signoff` in a clean checkout
-gave SIGNOFF PASS at the partition under `--release` and, at the top under `--record`,
-22 checks passed, routing among them, with clocks, exceptions,
-constrained, sdc, levels and goals still running at landing; it is not signed off. The partition's run in the
+gave SIGNOFF PASS at the partition under `--release`; the top's run under
+`--record` was cut before its verdict and, run again whole on the same
+layout, gave SIGNOFF OPEN on the cell area goal alone (27 checks passed);
+it is not signed off. The partition's run in the
 first attempt stopped at once (`--record` and `--release` together are
-refused) and was run with `--record` alone to write its row. Two top
+refused) and was run with `--record` alone to write its row; that row was
+not kept, and a later run with `--record` on the same layout
+wrote it again. Two top
 layouts stopped at the ECO's slew check, one sign-off failed routing on the
 partition's abstract and one failed hold by 6.1 ps at FF, each mended by a
 commit of its own (run record). It adds to 1.3 the four RTL mends, the
