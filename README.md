@@ -155,6 +155,10 @@ Open:
   derivation (not part of this work);
 - the 8 ps hold repair margin of the partition stays, as no flat run of
   both levels at FF without it was made;
+- the make rules of the partition's abstract and insertion tables follow
+  the dates of their scripts, not their content, unlike the layout stages:
+  a fresh checkout that keeps a build writes them again (byte for byte the
+  same in the top's sign-off of release 1.4);
 - the hand-off views are those of the last `make views` and are not
   committed; the integration notes' clock figures are those of release 1.4;
 - whether the ACK sweep of the bench's `errors` run alone would catch the
