@@ -194,3 +194,46 @@ flit start fails the ``errors`` run in the step of the first sweep that
 reaches the cycle, where beats 2 and 3 of the new flit differ on
 ``phy1_tx``. The ACK sweep has not been run alone against
 that copy, so whether it would fail it by itself is not known.
+
+Link clear in the unit bench
+----------------------------
+
+The link unit bench (``tests/link_unit/``, run by ``make ci``) connects four
+partitions in two pairs, link k facing link k ^ 2, with the delivery
+switches between them. In every one of its tests a checker on each
+``phy_tx`` counts the valid beats from the cycle in which the link is active:
+they must form whole flits from beat 0, each half with its CRC, and the first
+data flit after a link clear must carry SEQ 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - test
+     - what is judged
+   * - ``phy_link_up`` low for one cycle at both ends, at full rate both
+       ways, with flits in flight
+       (specification, Link clear)
+     - ``retrain`` (links 0 and 2, 16 retrains, each 1 cycle later in the
+       flit than the one before)
+     - ``phy_tx_valid`` and ``txl_ready`` low in the cycle after
+       ``phy_link_up`` falls; the beats on ``phy_tx`` after the link is
+       active again pass the checker above; each end's new session delivers
+       its flits in order, with no CRC error and no NAK
+   * - ENABLE cleared while the PHY stays up, then a retrain
+     - ``reenable``
+     - the link stays inactive until ``phy_link_up`` falls and rises, then
+       delivers a fresh session with no CRC error
+
+A copy of ``link_tx_egress`` whose select register is cleared only while
+``rst_n`` is low and the link is not active, instead of while either holds,
+fails ``retrain`` at the first retrain: a beat selected in the cycle in which
+the link is not active goes out after the link is active again, and the
+checker reports a first data flit with SEQ 25 and CRC misses on the halves
+after it. The same beat leaves on ``phy<n>_tx`` of ``d2d_top``, whose ports
+are the partitions' ports. Under ``rst_n``, which the specification holds low
+for at least 16 cycles, that copy differs only inside the link and only in
+the second cycle of the reset, in the select register and in
+``evt_nak_sent``; the top's event counters are held in the same reset then,
+and the first flit after the reset loads the CRC and SEQ registers before it
+uses them, so no output shows that part.

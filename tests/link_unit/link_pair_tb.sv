@@ -187,6 +187,59 @@ module link_pair_tb;
     return beats[b];
   endfunction
 
+  // transmit checker, in every test: after every link clear the valid beats
+  // on phy_tx form whole flits from beat 0, each half with its CRC, and the
+  // first data flit has SEQ 0, since next_seq is 0 after a link clear (the
+  // interface specification, Flit format, CRC, Transmitter and Link clear)
+  int tx_count [LINKS];
+  int tx_misses [LINKS];
+  logic [LINKS-1:0][511:0] tx_head;
+  logic [LINKS-1:0][511:0] tx_third;
+  logic [LINKS-1:0] tx_data_seen;
+
+  task automatic tx_miss(int k, string what);
+    if (tx_misses[k] < 8) begin
+      $display("BENCH FAIL cycle %0d link %0d phy_tx beat %0d after the link became active: %s",
+               cycle, k, tx_count[k], what);
+    end
+    tx_misses[k]++;
+    failures++;
+  endtask
+
+  always @(posedge clk) begin
+    for (int k = 0; k < LINKS; k++) begin
+      if (!rst_n || !status_active[k]) begin
+        tx_count[k] = 0;
+        tx_data_seen[k] = 1'b0;
+      end else if (phy_tx_valid[k]) begin
+        case (tx_count[k] % 4)
+          0: begin
+            tx_head[k] = phy_tx_data[k];
+            if (phy_tx_data[k][0] && !tx_data_seen[k]) begin
+              tx_data_seen[k] = 1'b1;
+              if (phy_tx_data[k][15:8] != 8'd0) begin
+                tx_miss(k, $sformatf("first data flit with SEQ %0d", phy_tx_data[k][15:8]));
+              end
+            end
+          end
+          1: begin
+            if (phy_tx_data[k][511:496] != crc16(crc16(16'hFFFF, tx_head[k], 512), phy_tx_data[k], 496)) begin
+              tx_miss(k, "CRC of half 0");
+            end
+          end
+          2: tx_third[k] = phy_tx_data[k];
+          default: begin
+            if (phy_tx_data[k][511:496] != crc16(crc16({8'h01, tx_head[k][15:8]}, tx_third[k], 512),
+                                                 phy_tx_data[k], 496)) begin
+              tx_miss(k, "CRC of half 1");
+            end
+          end
+        endcase
+        tx_count[k]++;
+      end
+    end
+  end
+
   logic [LINKS-1:0]        inject_request;
   logic [LINKS-1:0]        inject;
   logic [LINKS-1:0][511:0] inject_data;
@@ -447,6 +500,7 @@ module link_pair_tb;
       stack_flip_seq[k] = -1;
       stack_flip_pct[k] = 0;
       inject_beats[k] = 0;
+      tx_misses[k] = 0;
     end
     cfg_enable = '1;
     inject_request = '0;
@@ -755,6 +809,60 @@ module link_pair_tb;
     expect_equal("link 2 crc errors after retrain", crc_errors[2], 0);
   endtask
 
+  // one-cycle retrain of both ends of links 0 and 2 at full rate both ways,
+  // at each phase of the flits in flight; both ends start fresh sessions
+  task automatic retrain_test();
+    mode = 0;
+    offer_pct = 100;
+    error_per_mille = 0;
+    flits = 1000000;
+    reset_all();
+    sending = 4'b0101;
+    for (int phase = 0; phase < 16; phase++) begin
+      repeat (100 + phase) @(posedge clk);
+      expect_above($sformatf("phase %0d link 0 flits delivered before the retrain", phase), got[0], 10);
+      expect_above($sformatf("phase %0d link 2 flits delivered before the retrain", phase), got[2], 10);
+      @(negedge clk);
+      link_up[0] = 1'b0;
+      link_up[2] = 1'b0;
+      @(negedge clk);
+      link_up[0] = 1'b1;
+      link_up[2] = 1'b1;
+      // the cycle after phy_link_up fell; the transmit layers start again at
+      // a flit boundary
+      expect_equal($sformatf("phase %0d phy_tx_valid of links 0 and 2 after the fall", phase),
+                   int'(phy_tx_valid[0] || phy_tx_valid[2]), 0);
+      expect_equal($sformatf("phase %0d txl_ready of links 0 and 2 after the fall", phase),
+                   int'(txl_ready[0] || txl_ready[2]), 0);
+      for (int k = 0; k < LINKS; k += 2) begin
+        sent[k] = 0;
+        beat[k] = 0;
+      end
+      // halves whose first beat was delivered get their second beat; the new
+      // sessions' first halves come later
+      repeat (6) @(negedge clk);
+      expect_equal($sformatf("phase %0d fabric beats of links 0 and 2 at the session change", phase),
+                   int'(fab_valid[0] || fab_valid[2] || in_half[0] || in_half[2]), 0);
+      for (int k = 0; k < LINKS; k += 2) begin
+        got[k] = 0;
+        got_half[k] = 0;
+      end
+      expect_equal($sformatf("phase %0d link 0 active after the retrain", phase), int'(status_active[0]), 1);
+    end
+    flits = 100;
+    for (int i = 0; i < 5000 && !(got[0] == flits && got[2] == flits); i++) begin
+      @(posedge clk);
+    end
+    expect_equal("link 0 flits delivered in the last session", got[0], flits);
+    expect_equal("link 2 flits delivered in the last session", got[2], flits);
+    expect_equal("link 0 crc errors", crc_errors[0], 0);
+    expect_equal("link 2 crc errors", crc_errors[2], 0);
+    expect_equal("link 0 naks sent", naks[0], 0);
+    expect_equal("link 2 naks sent", naks[2], 0);
+    expect_equal("link 0 phy_tx misses", tx_misses[0], 0);
+    expect_equal("link 2 phy_tx misses", tx_misses[2], 0);
+  endtask
+
   initial begin
     string test;
     link_up = '1;
@@ -781,6 +889,7 @@ module link_pair_tb;
       "duplicates": dropped_test(1'b1);
       "gaps":       dropped_test(1'b0);
       "reenable":   reenable_test();
+      "retrain":    retrain_test();
       default:    failures++;
     endcase
     if (failures == 0) begin

@@ -12,7 +12,7 @@ verilator --binary --timing -j "${BUILD_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-s
 
 # a run that ends without a verdict counts as failed
 status=0
-for test in ${TESTS:-latency parked exchange onestack errors random ackrate badstack duplicates gaps reenable}; do
+for test in ${TESTS:-latency parked exchange onestack errors random ackrate badstack duplicates gaps reenable retrain}; do
   "$out/link_pair_tb" +test=$test > "$out/$test.log" 2>&1 || true
   printf '%-10s %s\n' "$test" "$(grep BENCH "$out/$test.log" | tail -n 1)"
   grep -q 'BENCH PASS' "$out/$test.log" || status=1
